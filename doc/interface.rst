@@ -69,13 +69,16 @@ The block scanner looks for both magics at every bit offset. A match is taken as
   ends with a header error.
 - A later block magic is taken when the randomised bit after it is 0 and its 24-bit origin pointer is below 2,048. A
   block magic that fails this test is not a boundary. It is recorded as a mark in the block being loaded (up to four
-  marks per block, later ones are ignored), with the test that failed.
+  marks per block, later ones are ignored), with the test that failed. A block magic whose header bits lie beyond
+  the end of the packet is neither a boundary nor a mark.
 - An end-of-stream magic is taken when the bits after its stream CRC are zero up to the byte boundary and are followed
   either by the end of the packet or by a stream header. Otherwise it is ignored.
 
 When a lane finds the end-of-block symbol exactly at a mark, the block ends there and is delivered. The header at the
 mark is reported on that block's final beat as a next-header error, with the failed test, and the stream is reported
-bad. The bits from the mark to the next boundary are discarded, and they take no sequence number.
+bad. The bits from the mark to the next boundary are discarded, and they take no sequence number. This holds for a
+load that was cut at 4,096 bytes too, so a good block followed by a long block with an illegal header is still
+delivered.
 
 Data that the scanner has not matched, such as a packet without a stream header, is discarded up to the end of the
 packet, and the stream beat reports a header error. A packet that ends before an end-of-stream mark closes the block
@@ -98,7 +101,8 @@ Bits         Meaning
 15:0         data and block status beats: the block's sequence number.
              stream beat: the sequence number that the next block will get
 17:16        beat kind: 0 data, 1 block status, 2 stream status
-18           block status: CRC mismatch. stream: stream CRC mismatch (error code 4)
+18           block status: CRC mismatch. stream: an end-of-stream mark was taken and its stored CRC
+             differs from the combined one
 19           block status: format error. stream: any stream error
 20           block status: next-header error
 23:21        0
@@ -282,15 +286,16 @@ Bits     Meaning
 Format error codes
 ------------------
 
-A block with a format error emits no data. Where several apply, the first met in decoding order is given; an
-oversize block is reported as such without decoding.
+A block with a format error emits no data. Where several apply, the first met in decoding order is given. An
+oversize load without a mark is reported as code 9 without decoding. An oversize load with a mark is decoded, and
+unless its end-of-block symbol ends exactly at a mark it is reported as code 9, whatever else decoding found.
 
 ====  ===========================================================================
 Code  Error
 ====  ===========================================================================
 1     randomised bit set in the block header
 2     number of tables outside 2 to 6
-3     number of selectors 0 or above 41
+3     number of selectors 0, above 41, or fewer than the block's symbols need
 4     a selector not below the number of tables
 5     a code length outside 1 to 20
 6     a code table that is incomplete or over-full

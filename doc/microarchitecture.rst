@@ -89,7 +89,8 @@ Signal                            Dir   Description
 
 The front checks the boundary when the end-of-block symbol has been consumed: its bit position must equal the loaded
 length or the offset of a mark. The end-of-block symbol is passed to the middle before ``a_done``. An oversize block
-gives ``a_done`` with code 9 without decoding. After ``a_done`` the compressed buffer is free.
+without a mark gives ``a_done`` with code 9 without decoding. One with a mark is decoded, and gives code 9 unless its
+end-of-block symbol ends exactly at a mark. After ``a_done`` the compressed buffer is free.
 
 Middle
 ------

@@ -1,0 +1,518 @@
+#!/usr/bin/env python3
+import os
+import random
+import shutil
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from bzd import hexfile, lane, top, writer
+from bzd.bits import BLOCK_MAGIC_BITS, STREAM_MAGIC_BITS, bits_to_bytes, field
+from bzd.text import text
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+SIZE_LIMIT = 8 * 1024 * 1024
+FULL = lane.BLOCK_BYTES
+LETTERS = b"abcdefghijklmnopqrstuvwxyz"
+
+
+class CaseError(Exception):
+    pass
+
+
+def check(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+# block contents
+
+def encoded(data, **options):
+    block = writer.encode_block(data, **options)
+    good(block)
+    return block
+
+
+def text_block(rng, size=FULL, **options):
+    data = text(rng, size)
+    check(len(writer.run_length_encode(data)) == size, "text block is not %d bytes after the first stage" % size)
+    return encoded(data, **options)
+
+
+def worst_header_block(rng):
+    values = list(range(256))
+    rng.shuffle(values)
+    data = bytearray(text(rng, FULL - 256))
+    for value in values:
+        data.insert(rng.randrange(len(data) + 1), value)
+    data = bytes(data)
+    check(len(writer.run_length_encode(data)) == FULL, "worst-case header block is not 2,048 bytes")
+    return encoded(data, tables=6)
+
+
+def runs_data(rng, count, length, tail=3):
+    data = bytearray()
+    previous = -1
+    for _ in range(count):
+        value = rng.choice([value for value in LETTERS if value != previous])
+        data.extend(bytes([value]) * length)
+        previous = value
+    for _ in range(tail):
+        value = rng.choice([value for value in LETTERS if value != previous])
+        data.append(value)
+        previous = value
+    return bytes(data)
+
+
+def minimum_block(rng):
+    # runs of exactly four cost five bytes each and decode to four
+    data = runs_data(rng, 409, 4)
+    check(len(writer.run_length_encode(data)) == FULL and len(data) == 1639, "minimum-output block size")
+    return encoded(data)
+
+
+def expanding_block(rng):
+    data = runs_data(rng, 409, 255)
+    check(len(writer.run_length_encode(data)) == FULL, "expanding block size")
+    return encoded(data)
+
+
+def random_block(rng, size):
+    return encoded(bytes(rng.randrange(256) for _ in range(size)))
+
+
+def small_block(rng):
+    return text_block(rng, rng.randint(200, 1500))
+
+
+def padded_block(rng, size, total):
+    block = random_block(rng, size)
+    block.pad_to(total)
+    good(block)
+    return block
+
+
+# format errors that a valid encoder cannot give are written into the field directly
+
+def error_block(rng, code, variant=0):
+    if code == 7:
+        phrase = text(rng, 90)
+        data = (phrase * 30)[:2200]
+        block = encoded(data, limit=4096)
+        check(len(block.selectors) <= lane.MAX_SELECTORS, "output-size block needs too many selectors")
+        return block
+    if code == 9:
+        return padded_block(rng, 1500, 33000)
+    block = small_block(rng)
+    if code == 1:
+        block.rand = 1
+    elif code == 2:
+        block.tables_field = (7, 1)[variant]
+    elif code == 3:
+        block.selectors_field = (42, 0)[variant]
+    elif code == 4:
+        positions = block.selector_code()
+        positions[len(positions) // 2] = len(block.lengths)
+        block.selector_positions = positions
+    elif code == 5:
+        if variant == 0:
+            block.length_starts = [0] + [lengths[0] for lengths in block.lengths[1:]]
+        else:
+            block.lengths[1][3] = 21
+    elif code == 6:
+        lengths = block.lengths[0]
+        symbol = lengths.index(max(lengths))
+        lengths[symbol] += (1, -1)[variant]
+    elif code == 8:
+        block.orig = (block.nblock, 2047)[variant]
+    elif code == 11:
+        block.tail = "1101"
+    elif code == 12:
+        block.group_map = 0
+    return block
+
+
+def good(*blocks, **options):
+    data = writer.stream_bytes(list(blocks), **options)
+    writer.verify(data, b"".join(block.data for block in blocks))
+    return data
+
+
+def load(block, seq, **options):
+    return lane.Load(seq, block.bits(), **options)
+
+
+def pattern_block(rng, *kinds, shift=0):
+    pieces = []
+    for kind in kinds:
+        crc = field(rng.randrange(1 << 30), 32)
+        if kind == "qualifying":
+            # the header after it fails at once with an empty symbol map
+            pieces.append(BLOCK_MAGIC_BITS + crc + "0" + field(100, 24) + "0" * 16)
+        elif kind == "rand":
+            pieces.append(BLOCK_MAGIC_BITS + crc + "1" + field(100, 24))
+        elif kind == "ptr":
+            pieces.append(BLOCK_MAGIC_BITS + crc + "0" + field(3000, 24))
+        elif kind == "stream":
+            pieces.append(STREAM_MAGIC_BITS + crc + "1")
+    block = writer.magic_block(rng, pieces, shift=shift)
+    good(block)
+    return block
+
+
+# offset is the packet bit offset of the block's first bit, so that the padding reaches a byte boundary
+def stream_end_block(seed, offset, after=b"BZh9"):
+    crc = field(0x2468ACE0, 32)
+    following = field(int.from_bytes(after, "big"), 8 * len(after))
+    block = writer.magic_block(random.Random(seed), [STREAM_MAGIC_BITS + crc + following])
+    at = block.bits().find(STREAM_MAGIC_BITS)
+    padding = -(offset + at + 80) % 8
+    block = writer.magic_block(random.Random(seed), [STREAM_MAGIC_BITS + crc + "0" * padding + following])
+    check(block.bits().find(STREAM_MAGIC_BITS) == at, "false end-of-stream mark moved")
+    good(block)
+    return block
+
+
+# case files
+
+summary = []
+
+
+def block_line(result, loaded):
+    flags = []
+    if result.error:
+        flags.append("error %d" % result.error)
+    if result.next:
+        flags.append("next %d" % result.next)
+    if result.crc_error:
+        flags.append("crc")
+    return "    seq %3d  bits %5d  nblock %4d  out %6d  symbols %4d  tables %d  selectors %2d  in use %3d  %s" % (
+        result.seq, loaded, result.nblock, len(result.output), result.symbols, result.tables, result.selectors,
+        result.in_use, " ".join(flags) or "ok")
+
+
+def case_dir(name):
+    path = os.path.join(CASES, name)
+    os.makedirs(path, exist_ok=True)
+    return path
+
+
+def sizes(path):
+    return sum(os.path.getsize(os.path.join(path, name)) for name in os.listdir(path))
+
+
+def lane_case(name, loads):
+    path = case_dir(name)
+    load_values = []
+    out_values = []
+    done_values = []
+    results = []
+    for item in loads:
+        beats, record, result = lane.expect(item)
+        load_values.extend(hexfile.load_values(item))
+        out_values.extend(hexfile.out_values(item.seq, beats))
+        done_values.append(hexfile.done_value(record))
+        results.append((result, len(item.bits)))
+    hexfile.write(os.path.join(path, "load.hex"), load_values, hexfile.LOAD_DIGITS)
+    hexfile.write(os.path.join(path, "out.hex"), out_values, hexfile.OUT_DIGITS)
+    hexfile.write(os.path.join(path, "done.hex"), done_values, hexfile.DONE_DIGITS)
+    summary.append("%s: %d blocks, %d load words, %d output beats, %d bytes of files" % (
+        name, len(loads), len(load_values), len(out_values), sizes(path)))
+    summary.extend(block_line(result, loaded) for result, loaded in results)
+    return [result for result, _ in results]
+
+
+def top_case(name, packets):
+    path = case_dir(name)
+    groups = top.expect(packets)
+    beats = [beat for group in groups for beat in group[3]]
+    ingress = hexfile.ingress_values(packets)
+    hexfile.write(os.path.join(path, "ingress.hex"), ingress, hexfile.INGRESS_DIGITS)
+    hexfile.write(os.path.join(path, "egress.hex"), [hexfile.egress_value(beat) for beat in beats],
+                  hexfile.EGRESS_DIGITS)
+    summary.append("%s: %d packets, %d ingress beats, %d egress beats, %d bytes of files" % (
+        name, len(packets), len(ingress), len(beats), sizes(path)))
+    loaded = {item.seq: len(item.bits) for kind, item in top.scan(packets) if kind == "block"}
+    for group in groups:
+        if group[0] == "block":
+            summary.append(block_line(group[2], loaded[group[1]]))
+        else:
+            data = group[3][0].data
+            summary.append("    stream next %d  blocks %d  error %d  crc %08x stored %08x" % (
+                group[1], data >> 64 & 0xFFFF, data >> 80 & 0xF, data & 0xFFFFFFFF, data >> 32 & 0xFFFFFFFF))
+    return groups
+
+
+def blocks_of(groups):
+    return [group[2] for group in groups if group[0] == "block"]
+
+
+def streams_of(groups):
+    return [group[3][0].data >> 80 & 0xF for group in groups if group[0] == "stream"]
+
+
+def resequence(loads):
+    for seq, item in enumerate(loads):
+        item.seq = seq
+    return loads
+
+
+def scanned_loads(data):
+    return [item for kind, item in top.scan([data]) if kind == "block"]
+
+
+# lane cases
+
+def lane_workload():
+    rng = random.Random(101)
+    blocks = [worst_header_block(rng) if index == 3 else text_block(rng) for index in range(8)]
+    results = lane_case("lane_workload", [load(block, seq) for seq, block in enumerate(blocks)])
+    check(all(result.error == 0 and not result.crc_error for result in results), "lane_workload has a failure")
+    check(results[3].tables == 6 and results[3].in_use == 256, "worst-case header missing")
+
+
+def lane_errors():
+    rng = random.Random(102)
+    loads = []
+    expected = []
+    for code in range(1, 13):
+        seq = len(loads)
+        if code == 10:
+            bits = small_block(rng).bits()
+            loads.append(lane.Load(seq, bits[:len(bits) * 3 // 5]))
+        elif code == 9:
+            bits = error_block(rng, 9).bits()
+            loads.append(lane.Load(seq, bits[:lane.LOAD_BITS], oversize=True))
+        else:
+            loads.append(load(error_block(rng, code), seq))
+        expected.append(code)
+        loads.append(load(small_block(rng), seq + 1))
+        expected.append(0)
+    block = small_block(rng)
+    block.crc ^= 0x00010000
+    loads.append(load(block, len(loads)))
+    expected.append(0)
+    results = lane_case("lane_errors", loads)
+    check([result.error for result in results] == expected, "lane_errors codes are not the intended ones")
+    check(results[-1].crc_error and not any(result.crc_error for result in results[:-1]), "CRC mismatch block")
+
+
+def lane_caps():
+    rng = random.Random(103)
+    full = text_block(rng)
+    capped = padded_block(rng, 1800, lane.LOAD_BITS)
+    oversize = padded_block(rng, 1800, lane.LOAD_BITS + 232)
+    after = small_block(rng)
+    loads = [load(full, 0), load(capped, 1), lane.Load(2, oversize.bits()[:lane.LOAD_BITS], oversize=True),
+             load(after, 3)]
+    results = lane_case("lane_caps", loads)
+    check([result.error for result in results] == [0, 0, 9, 0], "lane_caps codes")
+    check(results[0].nblock == FULL and len(loads[1].bits) == lane.LOAD_BITS, "lane_caps sizes")
+
+
+def second_review_stream(rng, rand=False, ptr=True):
+    first = padded_block(rng, 1700, 2300 * 8)
+    rejected = small_block(rng)
+    if ptr:
+        rejected.orig = 3000
+    if rand:
+        rejected.rand = 1
+    return first, writer.stream_bytes([first, rejected])
+
+
+def lane_marks():
+    rng = random.Random(104)
+    inside = pattern_block(rng, "rand", "ptr", "stream", shift=5)
+    loads = scanned_loads(good(inside))
+    _, data = second_review_stream(rng)
+    loads += scanned_loads(data)
+    ending = text_block(rng, 900)
+    rejected = small_block(rng)
+    rejected.rand = 1
+    loads += scanned_loads(writer.stream_bytes([ending, rejected]))
+    both = pattern_block(rng, "ptr", "rand")
+    rejected = small_block(rng)
+    rejected.rand = 1
+    rejected.orig = 2500
+    loads += scanned_loads(writer.stream_bytes([both, rejected]))
+    results = lane_case("lane_marks", resequence(loads))
+    check([len(item.marks) for item in loads] == [2, 1, 1, 3], "lane_marks mark counts")
+    check([(result.error, result.next) for result in results] == [(0, 0), (0, 2), (0, 1), (0, 3)], "lane_marks results")
+
+
+def lane_expand():
+    rng = random.Random(105)
+    blocks = [expanding_block(rng), text_block(rng), text_block(rng)]
+    results = lane_case("lane_expand", [load(block, seq) for seq, block in enumerate(blocks)])
+    check(len(results[0].output) == 409 * 255 + 3 and not any(result.error for result in results), "lane_expand")
+
+
+def lane_minimum():
+    rng = random.Random(106)
+    blocks = [minimum_block(rng) for _ in range(4)]
+    results = lane_case("lane_minimum", [load(block, seq) for seq, block in enumerate(blocks)])
+    check(all(len(result.output) == 1639 and result.nblock == FULL for result in results), "lane_minimum sizes")
+
+
+# top cases
+
+def top_workload():
+    rng = random.Random(201)
+    streams = []
+    for _ in range(2):
+        blocks = [minimum_block(rng) if index % 2 else text_block(rng) for index in range(21)]
+        streams.append(good(*blocks))
+    groups = top_case("top_workload", [b"".join(streams)])
+    check(len(blocks_of(groups)) == 42 and streams_of(groups) == [0, 0], "top_workload")
+
+
+def top_errors():
+    rng = random.Random(202)
+    packets = []
+
+    # format errors and a CRC mismatch among good blocks
+    blocks = []
+    codes = []
+    for code, variant in ((2, 1), (3, 1), (4, 0), (5, 1), (6, 1), (7, 0), (8, 1), (11, 0), (12, 0)):
+        blocks += [small_block(rng), error_block(rng, code, variant)]
+        codes += [0, code]
+    mismatch = small_block(rng)
+    mismatch.crc ^= 0x80000000
+    blocks += [mismatch, small_block(rng)]
+    codes += [0, 0]
+    first = writer.stream_bytes(blocks)
+
+    # randomised first block, bad stream CRC, oversize block
+    randomised = small_block(rng)
+    randomised.rand = 1
+    second = writer.stream_bytes([randomised, small_block(rng)])
+    pair = [small_block(rng), small_block(rng)]
+    third = writer.stream_bytes(pair, crc=0x12345678)
+    fourth = writer.stream_bytes([small_block(rng), error_block(rng, 9), small_block(rng)])
+    packets.append(first + second + third + fourth)
+    codes += [1, 0, 0, 0, 0, 9, 0]
+
+    # header errors discard the rest of the packet
+    packets.append(b"BZh0" + good(small_block(rng)))
+    packets.append(b"BZh9" + bytes(rng.randrange(256) for _ in range(40)))
+    packets.append(b"archive channel idle " + good(small_block(rng)))
+
+    # packets that end before the end-of-stream mark
+    head = small_block(rng)
+    tail = small_block(rng)
+    start = 32 + 48 + len(head.bits()) + 48
+    cut = start + len(tail.bits()) // 2
+    packets.append(bits_to_bytes(writer.stream_bits([head, tail])[:cut - cut % 8]))
+    codes += [0, 10]
+    head = small_block(rng)
+    tail = small_block(rng)
+    start = 32 + 48 + len(head.bits()) + 48
+    size = len(tail.bits())
+    for total in range(size, size + 64):
+        if (start + total) % 8 == 0:
+            try:
+                tail.pad_to(total)
+                break
+            except writer.WriterError:
+                continue
+    check((start + len(tail.bits())) % 8 == 0, "last block does not end on a byte")
+    good(tail)
+    packets.append(bits_to_bytes(writer.stream_bits([head, tail], end=False)))
+    codes += [0, 0]
+
+    groups = top_case("top_errors", packets)
+    check([result.error for result in blocks_of(groups)] == codes, "top_errors codes")
+    check(streams_of(groups) == [3, 3, 4, 3, 1, 1, 1, 2, 2], "top_errors stream codes %s" % streams_of(groups))
+
+
+def top_caps():
+    rng = random.Random(203)
+    full = text_block(rng)
+    capped = padded_block(rng, 1800, lane.LOAD_BITS)
+    oversize = padded_block(rng, 1800, lane.LOAD_BITS + 1000)
+    first = good(full, capped, small_block(rng))
+    second = good(small_block(rng), oversize, small_block(rng))
+    groups = top_case("top_caps", [first + second])
+    check([result.error for result in blocks_of(groups)] == [0, 0, 0, 0, 9, 0], "top_caps codes")
+    check(streams_of(groups) == [0, 3], "top_caps stream codes")
+
+
+def top_false_magic():
+    rng = random.Random(204)
+    packets = []
+
+    # magics that do not qualify leave the block whole
+    lead = small_block(rng)
+    near = stream_end_block(2040, 32 + 48 + len(lead.bits()) + 48, b"BZh0")
+    inside = pattern_block(rng, "rand", "ptr", "stream", "stream", shift=3)
+    packets.append(good(lead, near, inside, small_block(rng)))
+
+    # a qualifying false block magic splits the block
+    split = pattern_block(rng, "qualifying", shift=6)
+    packets.append(writer.stream_bytes([small_block(rng), split, small_block(rng)]))
+
+    # the second review case, then a good stream in the same packet
+    _, data = second_review_stream(rng)
+    packets.append(data + good(small_block(rng)))
+
+    # a fifth mark is not recorded
+    marked = pattern_block(rng, "rand", "ptr", "rand", "ptr")
+    rejected = small_block(rng)
+    rejected.rand = 1
+    packets.append(writer.stream_bytes([marked, rejected]))
+
+    # a false end-of-stream mark followed by a stream header
+    lead = small_block(rng)
+    offset = 32 + 48 + len(lead.bits()) + 48
+    packets.append(writer.stream_bytes([lead, stream_end_block(2041, offset), small_block(rng)]))
+
+    groups = top_case("top_false_magic", packets)
+    results = blocks_of(groups)
+    check([result.error for result in results] == [0, 0, 0, 0, 0, 10, 12, 0, 0, 0, 11, 0, 10], "top_false_magic codes")
+    check(results[8].next == 2, "second review block has no next-header error")
+    check(streams_of(groups) == [0, 3, 3, 0, 3, 3, 1], "top_false_magic stream codes %s" % streams_of(groups))
+
+
+def top_window():
+    rng = random.Random(205)
+    blocks = [expanding_block(rng)] + [text_block(rng) for _ in range(24)]
+    groups = top_case("top_window", [good(*blocks)])
+    check(len(blocks_of(groups)) == 25 and streams_of(groups) == [0], "top_window")
+
+
+def top_multi():
+    rng = random.Random(206)
+    empty = writer.stream_bytes([])
+    writer.verify(empty, b"")
+    one = encoded(b"x")
+    packets = [
+        good(small_block(rng), small_block(rng), level=1) + empty + good(text_block(rng, 700), level=5),
+        good(small_block(rng), one, random_block(rng, 600), level=9),
+        empty,
+        good(random_block(rng, 300), level=3) + good(small_block(rng), minimum_block(rng), level=7) + empty,
+    ]
+    groups = top_case("top_multi", packets)
+    check(streams_of(groups) == [0] * 8 and not any(result.error for result in blocks_of(groups)), "top_multi")
+
+
+def main():
+    if os.path.isdir(CASES):
+        for name in os.listdir(CASES):
+            path = os.path.join(CASES, name)
+            if os.path.isdir(path):
+                shutil.rmtree(path)
+    os.makedirs(CASES, exist_ok=True)
+    for build in (lane_workload, lane_errors, lane_caps, lane_marks, lane_expand, lane_minimum,
+                  top_workload, top_errors, top_caps, top_false_magic, top_window, top_multi):
+        build()
+    total = sum(sizes(os.path.join(CASES, name)) for name in os.listdir(CASES)
+                if os.path.isdir(os.path.join(CASES, name)))
+    summary.append("total %d bytes" % total)
+    print("\n".join(summary))
+    if total > SIZE_LIMIT:
+        raise CaseError("cases take %d bytes" % total)
+
+
+if __name__ == "__main__":
+    main()
