@@ -9,6 +9,8 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bzd import hexfile, lane, top, writer
+from bzd.bits import BLOCK_MAGIC_BITS, STREAM_MAGIC_BITS, bits_to_bytes, field
+from bzd.crc import block_crc
 from bzd.text import text
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -64,6 +66,34 @@ def check_bz2_streams(rng, count):
         if output != data or codes != [0]:
             raise Mismatch("bz2 stream %d of %d bytes: model gives %d bytes, stream code %s" % (
                 trial, len(data), len(output), codes))
+
+
+# a bz2 block followed by a rejected header and filler past 4 KiB, with a gap of 0 to 7 bits before the magic
+def check_oversize_streams(rng, count):
+    for trial in range(count):
+        data = random_data(rng)[:1000]
+        loads = [item for kind, item in top.scan([bz2.compress(data, 9)]) if kind == "block"]
+        bits = loads[0].bits
+        gap = rng.choice((0, 0, rng.randint(1, 7)))
+        rand = rng.random() < 0.5
+        orig = rng.randrange(2048, 1 << 24) if not rand or rng.random() < 0.5 else rng.randrange(2048)
+        header = field(rng.getrandbits(32), 32) + str(int(rand)) + field(orig, 24)
+        length = lane.LOAD_BITS + rng.randint(1, 3000)
+        filler = "".join(rng.choice("01") for _ in range(length - len(bits) - gap - 48 - len(header)))
+        crc = block_crc(data)
+        stream = writer.header() + BLOCK_MAGIC_BITS + bits + "0" * gap + BLOCK_MAGIC_BITS + header + filler
+        stream += STREAM_MAGIC_BITS + field(crc, 32)
+        groups = top.expect([bits_to_bytes(stream)])
+        results = [group[2] for group in groups if group[0] == "block"]
+        codes = [group[3][0].data >> 80 & 0xF for group in groups if group[0] == "stream"]
+        got = [(result.output, result.error, result.next) for result in results]
+        if gap:
+            want = [(b"", lane.ERR_OVERSIZE, 0)]
+        else:
+            want = [(data, 0, int(rand) | int(orig >= top.ORIGIN_LIMIT) << 1)]
+        if got != want or codes != [top.SERR_BLOCK]:
+            raise Mismatch("oversize stream %d with a gap of %d: model gives %s, stream codes %s" % (
+                trial, gap, [(len(output), error, reasons) for output, error, reasons in got], codes))
 
 
 # table count, symbol map, code lengths and selectors forced at random
@@ -178,6 +208,7 @@ def main():
     try:
         check_bz2_streams(rng, options.streams)
         check_writer_streams(rng, options.streams // 5)
+        check_oversize_streams(rng, options.streams // 5)
         check_corrupt_streams(rng, options.streams)
         for name in LANE_CASES:
             check_lane_case(options.cases, name)
@@ -186,8 +217,9 @@ def main():
     except (Mismatch, ValueError, OSError) as error:
         print("check_model: FAIL: %s" % error)
         return 1
-    print("check_model: PASS: %d bz2 streams, %d writer packet lists, %d corrupted streams, %d cases in %.1f s" % (
-        options.streams, options.streams // 5, options.streams, len(LANE_CASES) + len(TOP_CASES), time.time() - start))
+    print("check_model: PASS: %d bz2 streams, %d writer packet lists, %d oversize streams, %d corrupted streams, "
+          "%d cases in %.1f s" % (options.streams, options.streams // 5, options.streams // 5, options.streams,
+                                  len(LANE_CASES) + len(TOP_CASES), time.time() - start))
     return 0
 
 

@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bzd import hexfile, lane, top, writer
 from bzd.bits import BLOCK_MAGIC_BITS, STREAM_MAGIC_BITS, bits_to_bytes, field
+from bzd.crc import combine
 from bzd.text import text
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -321,6 +322,14 @@ def second_review_stream(rng, rand=False, ptr=True):
     return first, writer.stream_bytes([first, rejected])
 
 
+# both blocks are about 2,300 bytes, so the load is cut at 4 KiB after the mark
+def oversize_review_blocks(rng):
+    first = padded_block(rng, 1700, 2300 * 8)
+    rejected = padded_block(rng, 1700, 2300 * 8)
+    rejected.orig = 3000
+    return first, rejected
+
+
 def lane_marks():
     rng = random.Random(104)
     inside = pattern_block(rng, "rand", "ptr", "stream", shift=5)
@@ -336,9 +345,27 @@ def lane_marks():
     rejected.rand = 1
     rejected.orig = 2500
     loads += scanned_loads(writer.stream_bytes([both, rejected]))
+
+    # oversize loads holding a mark
+    first, rejected = oversize_review_blocks(rng)
+    loads += scanned_loads(writer.stream_bytes([first, rejected]))
+    inside = pattern_block(rng, "ptr")
+    inside.pad_to(lane.LOAD_BITS + 232)
+    loads += scanned_loads(good(inside))
+    ending = padded_block(rng, 1700, 2300 * 8)
+    ending.tail = "1101"
+    rejected = padded_block(rng, 1700, 2300 * 8)
+    rejected.rand = 1
+    loads += scanned_loads(writer.stream_bytes([ending, rejected]))
+
     results = lane_case("lane_marks", resequence(loads))
-    check([len(item.marks) for item in loads] == [2, 1, 1, 3], "lane_marks mark counts")
-    check([(result.error, result.next) for result in results] == [(0, 0), (0, 2), (0, 1), (0, 3)], "lane_marks results")
+    check([len(item.marks) for item in loads] == [2, 1, 1, 3, 1, 1, 1], "lane_marks mark counts")
+    check([item.oversize for item in loads] == [False] * 4 + [True] * 3, "lane_marks oversize loads")
+    check([(result.error, result.next) for result in results] == [(0, 0), (0, 2), (0, 1), (0, 3), (0, 2), (9, 0),
+                                                                 (9, 0)], "lane_marks results")
+    check(loads[4].marks[0].offset == 2300 * 8 and results[4].output == first.data, "cut load at a mark")
+    uncut = [lane.decode(lane.Load(item.seq, item.bits, item.marks)).error for item in loads[5:]]
+    check(uncut == [10, 11], "oversize loads would not fail with codes 10 and 11 uncut")
 
 
 def lane_expand():
@@ -467,11 +494,20 @@ def top_false_magic():
     offset = 32 + 48 + len(lead.bits()) + 48
     packets.append(writer.stream_bytes([lead, stream_end_block(2041, offset), small_block(rng)]))
 
+    # the second review case cut at 4 KiB, with a stream CRC over the delivered blocks only
+    first, rejected = oversize_review_blocks(rng)
+    after = small_block(rng)
+    packets.append(writer.stream_bytes([first, rejected, after], crc=combine([first.crc, after.crc])))
+
     groups = top_case("top_false_magic", packets)
     results = blocks_of(groups)
-    check([result.error for result in results] == [0, 0, 0, 0, 0, 10, 12, 0, 0, 0, 11, 0, 10], "top_false_magic codes")
+    check([result.error for result in results] == [0, 0, 0, 0, 0, 10, 12, 0, 0, 0, 11, 0, 10, 0, 0],
+          "top_false_magic codes")
     check(results[8].next == 2, "second review block has no next-header error")
-    check(streams_of(groups) == [0, 3, 3, 0, 3, 3, 1], "top_false_magic stream codes %s" % streams_of(groups))
+    check(results[13].next == 2 and results[13].output == first.data, "cut second review block is not delivered")
+    check(streams_of(groups) == [0, 3, 3, 0, 3, 3, 1, 3], "top_false_magic stream codes %s" % streams_of(groups))
+    last = groups[-1][3][0]
+    check(last.data >> 64 & 0xFFFF == 2 and not last.user >> 18 & 1, "cut second review stream beat")
 
 
 def top_window():

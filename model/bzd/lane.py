@@ -261,30 +261,38 @@ def _decode_symbols(reader, result, used, selectors, decoders):
 def decode(load):
     result = Result(seq=load.seq)
     limit = len(load.bits)
-    if load.oversize:
+    marks = load.marks[:MARKS]
+    if load.oversize and not marks:
         result.error = ERR_OVERSIZE
         return result
     result.crc_stored = int(load.bits[:32].ljust(32, "0"), 2)
     reader = BitReader(load.bits, limit)
+    at_mark = False
     try:
         used, selectors, decoders = _decode_header(reader, result)
         block = _decode_symbols(reader, result, used, selectors, decoders)
         result.nblock = len(block)
 
         # boundary check against the loaded length and the marks
-        if reader.pos != limit:
-            reasons = [mark.reasons for mark in load.marks[:MARKS] if mark.offset == reader.pos]
+        if reader.pos != limit or load.oversize:
+            reasons = [mark.reasons for mark in marks if mark.offset == reader.pos]
             if not reasons:
                 raise FormatError(ERR_BOUNDARY)
+            at_mark = True
             result.next = reasons[0]
 
         if result.orig >= len(block):
             raise FormatError(ERR_ORIGIN)
     except Overrun:
         result.error = ERR_OVERRUN
-        return result
     except FormatError as error:
         result.error = error.code
+
+    # a cut load that did not end at a mark is oversize, whatever decoding found
+    if load.oversize and not at_mark:
+        result.error = ERR_OVERSIZE
+        result.crc_stored = 0
+    if result.error:
         return result
 
     result.output = run_length_decode(inverse_transform(block, result.orig))
