@@ -202,7 +202,8 @@ Reset           core_clk cycles       csr_clk cycles
 ``core_rst_n`` alone. ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, and every stream, block, lane, counter,
 register and sequence number is cleared at the next ``core_clk`` edge. Beats already accepted are lost and the
 consumer must discard the incomplete blocks. The register side sees the core reset through a synchronizer on
-``csr_clk``, holds ``csr_ack`` low and starts no access. A request raised or held across the core reset is performed
+``csr_clk``, two ``csr_clk`` cycles later, and then holds ``csr_ack`` low and starts no access. Within those two
+cycles ``csr_ack`` can still rise for an access that the core performed before the reset. A request raised or held across the core reset is performed
 once, after the reset ends.
 
 ``csr_rst_n`` alone. ``csr_ack`` falls and ``csr_rdata`` clears at the next ``csr_clk`` edge. The core sees the reset
@@ -229,7 +230,7 @@ Port                       Dir    Description
 ``load_valid``             in     a load word is present this cycle
 ``load_data[63:0]``        in     block bits, first bit of the block in bit 0
 ``load_last``              in     last word of the block
-``load_bits[6:0]``         in     with ``load_last``: valid bits in this word, 1 to 64
+``load_bits[6:0]``         in     with ``load_last``: valid bits in this word, 1 to 64, or 0 for an empty block
 ``load_oversize``          in     with ``load_last``: the block was cut at 4,096 bytes
 ``load_seq[15:0]``         in     the block's sequence number, with every word
 ``load_mark``              in     a mark is recorded with this word

@@ -112,6 +112,29 @@ Lane count
 ``LANES`` in ``bzd_pkg`` is set once, after the first synthesis of both levels, to the value from 6 to 8 whose total
 cell count (top plus ``LANES`` lanes) comes nearest 240,000. Throughput scales at 0.25 bytes a cycle for each lane.
 
+The first synthesis (Yosys with ``read_slang``, mapped to the RVT library at the slow corner, macros and clock-gate
+cells as black boxes, before scan and the physical flow) gave these counts.
+
+======================  ==========  ==========
+Level                   Cells       Estimate
+======================  ==========  ==========
+``bzd_lane``            28,556      28,000
+``bzd_top`` alone       18,628      16,000
+======================  ==========  ==========
+
+======  ==============
+LANES   Total cells
+======  ==============
+6       189,964
+7       218,520
+8       247,076
+======  ==============
+
+Eight lanes come nearest 240,000, 3% over, so ``LANES`` is 8. The top is 16% over its estimate, mostly in the
+registers that take each lane's 306-bit output on arrival and in the egress stage's spare register, which the
+registered ready needs. Lane i stands in column i mod 4 counted from the west, lanes 0 to 3 in the south row, and
+the two lanes of a column share one reset retiming stage.
+
 Clocks, resets and modes
 ------------------------
 
@@ -224,6 +247,35 @@ window shift                                                                a se
 lane to merge across the die      about 550 um of wire                      flop at both ends, repeaters on M6
                                                                             and M7, registered ready
 ================================  ========================================  =====================================
+
+Lane port budgets
+-----------------
+
+Every lane output is a flip-flop whose wire crosses up to about 550 um of the top to a flip-flop in the spine, and
+every lane input is reached the same way from a top flip-flop. The lane budgets divide this one-cycle path between the
+levels. The estimate below was timed in OpenSTA on a chain of LVT cells at the slow corner with the 5% derate, over
+M6 with the kit's estimated 11.9 ohm and 0.176 fF per um, so it is only a guide until the top is routed.
+
+==========================================================  ===========
+Part of a lane-to-top path                                  Estimate
+==========================================================  ===========
+clock-to-output of the launching scan flop                  80 ps
+port buffer driving the wire                                45 ps
+550 um of M6 with one repeater                              220 ps
+setup of the capturing flop, at the slow slew of the wire   55 ps
+clock uncertainty                                           35 ps
+clock skew, each level's port registers within 30 ps        60 ps
+total, of 1,176 ps                                          495 ps
+==========================================================  ===========
+
+The lane constrains every port except ``clk`` with an external delay of 650 ps, as inputs and as outputs, counted
+from the mean clock arrival at its registers, and a minimum delay of 0. An output then has 1,176 - 35 - 650 = 491 ps
+inside the lane for its clock-to-output and port buffer (about 125 ps), and 650 ps in the top for the wire, the setup
+and the skew (about 335 ps). An input has 650 ps in the top for the launching flop, its buffer, the wire and the skew
+(about 405 ps), and 491 ps in the lane for the input buffer and the setup (about 100 ps). The tighter side, the top's
+share of an input path, keeps about 245 ps for detours around the lanes and a second repeater. The scan ports share
+these budgets, since the chains pass from lane to lane over the same kind of wire. In the shift mode every lane port
+is at 20% of the 10 ns period, 2 ns, as at the top.
 
 Test and the metal-only revision
 --------------------------------
