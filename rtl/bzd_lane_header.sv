@@ -279,9 +279,12 @@ module bzd_lane_header (
 
   // selector list
 
+  // decoded write: Verilator drops a variable part-select write as Yosys rewrites it
   always_ff @(posedge clk) begin
-    if (state == SELECTOR_VALUES && step && !overrun && !all_ones) begin
-      selectors[3 * selector_index +: 3] <= mtf_value;
+    for (int i = 0; i < 41; i++) begin
+      if (state == SELECTOR_VALUES && step && !overrun && !all_ones && selector_index == 6'(i)) begin
+        selectors[3 * i +: 3] <= mtf_value;
+      end
     end
   end
 

@@ -93,11 +93,14 @@ module bzd_lane_load (
     end
   end
 
+  // decoded write: Verilator drops a variable part-select write as Yosys rewrites it
   always_ff @(posedge clk) begin
-    if (taking && load_mark && !mark_valid[3]) begin
-      mark_offsets[15 * mark_count +: 15] <= load_mark_offset;
-      mark_rand[mark_count] <= load_mark_rand;
-      mark_ptr[mark_count] <= load_mark_ptr;
+    for (int i = 0; i < 4; i++) begin
+      if (taking && load_mark && !mark_valid[3] && mark_count == 2'(i)) begin
+        mark_offsets[15 * i +: 15] <= load_mark_offset;
+        mark_rand[i] <= load_mark_rand;
+        mark_ptr[i] <= load_mark_ptr;
+      end
     end
   end
 

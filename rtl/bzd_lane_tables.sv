@@ -97,9 +97,14 @@ module bzd_lane_tables (
   assign length_ready = !collected;
   assign accept = length_valid && !collected;
 
+  // decoded write: Verilator drops a variable part-select write as Yosys rewrites it
   always_comb begin
     pack_next = pack;
-    pack_next[5 * pack_fill +: 5] = length;
+    for (int i = 0; i < 12; i++) begin
+      if (pack_fill == 4'(i)) begin
+        pack_next[5 * i +: 5] = length;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
