@@ -1,0 +1,111 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= python3
+
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+LANE_FILES := $(call design_files,designs/bzd_lane.json)
+TOP_FILES := $(call design_files,designs/bzd_top.json)
+
+# flow folders
+LANE_WORK := $(CURDIR)/build/bzd_lane
+TOP_WORK := $(CURDIR)/build/bzd_top
+LANE_RESULTS := $(LANE_WORK)/results/asap7/bzd_lane/base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/bzd_top/base
+TOP_CI_RESULTS := $(TOP_WORK)/results/asap7/bzd_top/ci
+LANE_PLACED_VIEWS := $(LANE_WORK)/placed_views
+TOP_VIEWS := $(CURDIR)/build/views
+SIGNOFF_OUT := $(CURDIR)/build/signoff
+CORNERS := slow typical fast
+RAMS := fakeram7_256x32 fakeram_256x64 fakeregfile_128x64
+RAM_LIBS := $(foreach ram,$(RAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so only the command line can add to it.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# the flow builds exactly the RTL that the design descriptions list
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bzd_lane/config.mk WORK_HOME=$(LANE_WORK) \
+  LANE_RTL="$(addprefix $(CURDIR)/,$(LANE_FILES))"
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bzd_top/config.mk WORK_HOME=$(TOP_WORK) \
+  TOP_RTL="$(addprefix $(CURDIR)/,$(TOP_FILES))"
+
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
+
+.PHONY: test lane top views signoff model cases clean
+.PHONY: ci-bench-lane ci-bench-top ci-lane-place ci-early ci-floorplan lane-views
+
+# continuous integration
+test: ci-bench-lane ci-bench-top ci-lane-place ci-early ci-floorplan
+
+ci-bench-lane:
+	$(SIGNOFF) signoff/bzd_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane
+
+ci-bench-top:
+	$(SIGNOFF) signoff/bzd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top
+
+ci-lane-place:
+	$(ORFS_LANE) 3_3_place_gp
+
+# CI takes no lane to GDS, so the top is judged against views of the placed lane, in folders of their own. Its
+# synthesis is flat around the lane as a black box, since hierarchical synthesis wants the block's cost, and keeps
+# the memories' views, since the lane's body is still elaborated.
+ci-early: ci-lane-place
+	$(SIGNOFF) signoff/bzd_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_lane_early
+	$(MAKE) lane-views VIEW_STAGE=3_3_place_gp LANE_VIEW_DIR=$(LANE_PLACED_VIEWS)
+	$(ORFS_TOP) FLOW_VARIANT=ci ADDITIONAL_LEFS= ADDITIONAL_LIBS="$(RAM_LIBS)" SYNTH_BLACKBOXES=bzd_lane \
+	  SYNTH_HIERARCHICAL=0 $(TOP_CI_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) signoff/bzd_top.toml --early $(TOP_CI_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_PLACED_VIEWS) \
+	  --out $(SIGNOFF_OUT)/ci_top_early
+
+ci-floorplan: ci-lane-place
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb
+
+# levels to GDS
+lane:
+	$(ORFS_LANE) finish
+	$(MAKE) lane-views
+
+# the top's flow and sign-off read the lane's views beside its results
+LANE_VIEW_DIR ?= $(LANE_RESULTS)
+lane-views:
+	for corner in $(CORNERS); do \
+	  $(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/bzd_lane_func.sdc VIEW_DIR=$(LANE_VIEW_DIR) \
+	    VIEW_TYPICAL_MACROS="$(RAM_LIBS)" || exit 1; \
+	done
+
+top: lane
+	$(ORFS_TOP) finish
+
+# hand-off views of the top
+views: top
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(CORNERS); do \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/bzd_top_func.sdc VIEW_DIR=$(TOP_VIEWS) \
+	    VIEW_TYPICAL_MACROS=$(LANE_RESULTS)/bzd_lane_typical.lib || exit 1; \
+	done
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_shift \
+	  VIEW_CORNER=slow VIEW_MODE=shift VIEW_SDC=$(CURDIR)/constraints/bzd_top_shift.sdc VIEW_DIR=$(TOP_VIEWS)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/bzd_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/bzd_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/bzd_top.spef
+
+# sign-off from a clean build, the lane first since the top reads its run; every check runs, and any failure fails
+signoff: clean
+	$(MAKE) views
+	status=0; \
+	$(SIGNOFF) signoff/bzd_lane.toml || status=1; \
+	$(SIGNOFF) signoff/bzd_top.toml || status=1; \
+	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(LANE_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+model:
+	$(PYTHON) model/check_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+clean:
+	rm -rf $(LANE_WORK) $(TOP_WORK) $(TOP_VIEWS) $(SIGNOFF_OUT)

@@ -1,0 +1,88 @@
+include = "signoff/bzd_top.limits.toml"
+design = "designs/bzd_top.json"
+
+# the lane's views, which CI takes from the placed lane
+[vars]
+lane_views = "build/bzd_lane/results/asap7/bzd_lane/base"
+
+[files]
+synth = "build/bzd_top/results/asap7/bzd_top/base/1_2_yosys.v"
+odb = "build/bzd_top/results/asap7/bzd_top/base/6_final.odb"
+gds = "build/bzd_top/results/asap7/bzd_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bzd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bzd_top_shift.sdc"]
+
+# the lane, hardened once for every lane position, with its views written one corner to a session
+[[macro]]
+name = "bzd_lane"
+lef = "$lane_views/bzd_lane.lef"
+gds = "build/bzd_lane/results/asap7/bzd_lane/base/6_final.gds"
+
+[macro.lib]
+slow = "$lane_views/bzd_lane_slow.lib"
+typical = "$lane_views/bzd_lane_typical.lib"
+fast = "$lane_views/bzd_lane_fast.lib"
+
+# the lane's memories, with the project's models, which write only the addressed word
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# the kit's model of the register file has other ports than its LEF and Liberty
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request$*", "u_bridge.acknowledge$*"]
+reason = "the four-phase request and acknowledge, each through two flops of bzd_sync2 and held until the other side answers"
+
+# each reset seen in the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "csr_rst_n"]
+to = ["u_bridge.u_core_alive.stage1$*", "u_bridge.u_csr_alive.stage1$*"]
+modes = ["func"]
+reason = "each reset port enters the other domain through two flops that assert and release on the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "csr_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through bzd_reset_sync in its own domain"
+
+# held request fields, named after the core-side outputs that they drive, and read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.access_write$*", "u_bridge.access_index*", "u_bridge.access_wdata*"]
+reason = "held without reset from before the request rises until its acknowledge, and used in the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.read_value*"]
+reason = "loaded with the access and sampled on csr_clk only after the synchronized acknowledge has risen"
+
+# shift
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "csr_rst_n"]
+modes = ["shift"]
+reason = "test mode takes each reset around its synchronizer, and both resets are held inactive while the chains shift"
