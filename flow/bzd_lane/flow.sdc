@@ -1,0 +1,10 @@
+# the flow copies its SDC into the results folder, so the functional
+# constraints are sourced from where they stand, as FUNC_SDC names them
+if {[info exists ::env(FUNC_SDC)]} {
+  source $::env(FUNC_SDC)
+} else {
+  source [file join [file dirname [file normalize [info script]]] .. .. constraints bzd_lane_func.sdc]
+}
+
+# scan_en stays free in the flow so that shift paths get hold repair
+unset_case_analysis [get_ports scan_en]

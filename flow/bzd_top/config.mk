@@ -1,0 +1,62 @@
+TOP_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = bzd_top
+export DESIGN_NICKNAME = bzd_top
+export PLATFORM = asap7
+
+# sources and constraints; the lane is a black box from its abstract
+export SYNTH_HDL_FRONTEND = slang
+TOP_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(TOP_RTL)
+export FUNC_SDC ?= $(PROJECT_ROOT)/constraints/bzd_top_func.sdc
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# macros: the lane as placed, from its views; the kit memories inside the lane
+# RTL are read as black boxes too, since its body is still elaborated
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/bzd_lane/results/asap7/bzd_lane/base
+LANE_LEF ?= $(LANE_VIEWS)/bzd_lane.lef
+LANE_SLOW_LIB ?= $(LANE_VIEWS)/bzd_lane_slow.lib
+LANE_FAST_LIB ?= $(LANE_VIEWS)/bzd_lane_fast.lib
+RAM_LIBS = $(foreach ram,fakeram7_256x32 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export ADDITIONAL_LEFS = $(LANE_LEF)
+export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(RAM_LIBS)
+export GDS_ALLOW_EMPTY = fake.* bzd_lane
+
+# synthesis at the slow corner, LVT first
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+# hierarchical synthesis needs the lane's area, so without its views the top
+# is synthesized flat
+export SYNTH_HIERARCHICAL = $(if $(strip $(LANE_SLOW_LIB)),1,0)
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(RAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(RAM_LIBS)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
+
+# a 2:1 outline: four lane columns with 12 um channels and 6 um margins, two
+# lane rows around a spine of about 24 um
+export DIE_AREA = 0 0 652.8 326.4
+export CORE_AREA = 1.08 1.08 651.72 325.32
+export LANE_CHANNEL = 12.0
+export LANE_MARGIN = 6.0
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# signals on M2 to M7, M8 and M9 carry only supply
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 10
