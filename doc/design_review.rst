@@ -41,8 +41,8 @@ R7     moderate  One feed point for each 50 um bump gives about 2.1%   Each bump
 R8     moderate  Sized at 52% from synthesized area, the lane ends at  Utilization is measured on the final layout and   the floorplan check script on the placed
                  55 to 59% after scan, the tree, repair and spares.    the outline sized from the expected routed area.  lane, in CI
 R9     minor     A full block of minimum output (1,639 bytes) at       Zero-run writes overlap decoding and the clear    top bench ``test=workload`` with
-                 6,610 cycles gives 1.98 bytes a cycle on eight        pass is gone, so a block takes about 6,470        minimum-output blocks, printing
-                 lanes, under 2.                                       cycles, 2.03 bytes a cycle.                       ``egress_bytes_per_kcycle``
+                 6,610 cycles gives 0.248 bytes a cycle for each       pass is gone, so a block takes about 6,470        minimum-output blocks, printing
+                 lane, under 0.25.                                     cycles, 0.253 bytes a cycle for each lane.        ``egress_bytes_per_kcycle``
 R10    serious   Block 0 is valid and 2,300 bytes long; block 1 has    A rejected block magic is recorded as a mark in   top bench ``test=false_magic`` (this
                  an origin pointer of 3,000. The scanner rejects       the block being loaded. A block whose end-of-     case); lane bench ``test=marks``
                  block 1's magic, loads it behind block 0, the load    block symbol ends exactly at a mark is delivered

@@ -9,35 +9,35 @@ register port enables the block and reads its counters and status. This document
 Top ports
 ---------
 
-======================  =====  ========  ============================================================
-Port                    Dir    Clock     Description
-======================  =====  ========  ============================================================
-``core_clk``            in               core clock, 850 MHz
-``core_rst_n``          in               core reset, active low, asserted asynchronously
-``csr_clk``             in               register port clock, 200 MHz, asynchronous to ``core_clk``
-``csr_rst_n``           in               register port reset, active low, asserted asynchronously
-``s_axis_tdata[63:0]``  in     core_clk  ingress bytes, byte 0 in bits 7:0 is first in the stream
-``s_axis_tkeep[7:0]``   in     core_clk  ingress byte enables
-``s_axis_tvalid``       in     core_clk  ingress beat valid
-``s_axis_tlast``        in     core_clk  last beat of a packet
-``s_axis_tready``       out    core_clk  ingress beat accepted
-``m_axis_tdata[255:0]`` out    core_clk  egress bytes or status fields, byte 0 in bits 7:0
-``m_axis_tkeep[31:0]``  out    core_clk  egress byte enables
-``m_axis_tvalid``       out    core_clk  egress beat valid
-``m_axis_tlast``        out    core_clk  final beat of a block or a stream beat
-``m_axis_tuser[23:0]``  out    core_clk  sequence number, beat kind and flags
-``m_axis_tready``       in     core_clk  egress beat accepted
-``csr_req``             in     csr_clk   register request, four-phase
-``csr_write``           in     csr_clk   1 for a write, 0 for a read
-``csr_addr[7:0]``       in     csr_clk   byte address of a 32-bit register
-``csr_wdata[31:0]``     in     csr_clk   write data
-``csr_ack``             out    csr_clk   register acknowledge, four-phase
-``csr_rdata[31:0]``     out    csr_clk   read data, valid while ``csr_ack`` is high
-``scan_en``             in     both      scan shift enable, 0 in functional mode
-``test_mode``           in     both      test mode, 0 in functional mode
-``scan_in[15:0]``       in     both      scan chain inputs
-``scan_out[15:0]``      out    both      scan chain outputs
-======================  =====  ========  ============================================================
+=========================  =====  ========  ============================================================
+Port                       Dir    Clock     Description
+=========================  =====  ========  ============================================================
+``core_clk``               in               core clock, 850 MHz
+``core_rst_n``             in               core reset, active low, asserted asynchronously
+``csr_clk``                in               register port clock, 200 MHz, asynchronous to ``core_clk``
+``csr_rst_n``              in               register port reset, active low, asserted asynchronously
+``s_axis_tdata[63:0]``     in     core_clk  ingress bytes, byte 0 in bits 7:0 is first in the stream
+``s_axis_tkeep[7:0]``      in     core_clk  ingress byte enables
+``s_axis_tvalid``          in     core_clk  ingress beat valid
+``s_axis_tlast``           in     core_clk  last beat of a packet
+``s_axis_tready``          out    core_clk  ingress beat accepted
+``m_axis_tdata[255:0]``    out    core_clk  egress bytes or status fields, byte 0 in bits 7:0
+``m_axis_tkeep[31:0]``     out    core_clk  egress byte enables
+``m_axis_tvalid``          out    core_clk  egress beat valid
+``m_axis_tlast``           out    core_clk  final beat of a block or a stream beat
+``m_axis_tuser[23:0]``     out    core_clk  sequence number, beat kind and flags
+``m_axis_tready``          in     core_clk  egress beat accepted
+``csr_req``                in     csr_clk   register request, four-phase
+``csr_write``              in     csr_clk   1 for a write, 0 for a read
+``csr_addr[7:0]``          in     csr_clk   byte address of a 32-bit register
+``csr_wdata[31:0]``        in     csr_clk   write data
+``csr_ack``                out    csr_clk   register acknowledge, four-phase
+``csr_rdata[31:0]``        out    csr_clk   read data, valid while ``csr_ack`` is high
+``scan_en``                in     both      scan shift enable, 0 in functional mode
+``test_mode``              in     both      test mode, 0 in functional mode
+``scan_in[15:0]``          in     both      scan chain inputs
+``scan_out[15:0]``         out    both      scan chain outputs
+=========================  =====  ========  ============================================================
 
 A beat transfers at a rising edge of ``core_clk`` where both valid and ready are high, as AXI4-Stream defines. In
 functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored.
@@ -221,44 +221,44 @@ Lane ports
 later phases. All ports are on ``clk`` (the core clock). Every output is driven by a flip-flop and every input goes to
 a flip-flop.
 
-=========================  =====  ====================================================================
-Port                       Dir    Description
-=========================  =====  ====================================================================
-``clk``                    in     core clock
-``rst_n``                  in     synchronous reset, active low, from the top's retiming stage
-``load_ready``             out    the lane can take a new block
-``load_valid``             in     a load word is present this cycle
-``load_data[63:0]``        in     block bits, first bit of the block in bit 0
-``load_last``              in     last word of the block
-``load_bits[6:0]``         in     with ``load_last``: valid bits in this word, 1 to 64, or 0 for an empty block
-``load_oversize``          in     with ``load_last``: the block was cut at 4,096 bytes
-``load_seq[15:0]``         in     the block's sequence number, with every word
-``load_mark``              in     a mark is recorded with this word
-``load_mark_offset[14:0]`` in     with ``load_mark``: bit offset of the rejected magic in the block
-``load_mark_rand``         in     with ``load_mark``: its randomised bit was 1
-``load_mark_ptr``          in     with ``load_mark``: its origin pointer was 2,048 or more
-``out_valid``              out    an output beat is present
-``out_ready``              in     the top takes the output beat at this edge if ``out_valid`` is high
-``out_data[255:0]``        out    output bytes, byte 0 in bits 7:0
-``out_keep[31:0]``         out    byte enables, contiguous from byte 0
-``out_last``               out    last data beat of the block
-``out_seq[15:0]``          out    the block's sequence number
-``done_valid``             out    a completion record is present
-``done_ready``             in     the top takes the record at this edge if ``done_valid`` is high
-``done_seq[15:0]``         out    sequence number
-``done_crc[31:0]``         out    computed CRC (0 for a format error)
-``done_crc_stored[31:0]``  out    CRC from the block header
-``done_crc_error``         out    the computed CRC differs from the stored one
-``done_error[3:0]``        out    format error code
-``done_next[1:0]``         out    next-header error: bit 0 randomised, bit 1 origin pointer
-``done_bytes[23:0]``       out    output bytes of the block
-``stat_[15:0]``            out    status, below
-``ctl_clear``              in     one-cycle pulse that clears the sticky status
-``scan_en``                in     scan shift enable
-``test_mode``              in     test mode
-``scan_in[7:0]``           in     scan chain inputs
-``scan_out[7:0]``          out    scan chain outputs
-=========================  =====  ====================================================================
+===========================  =====  ====================================================================
+Port                         Dir    Description
+===========================  =====  ====================================================================
+``clk``                      in     core clock
+``rst_n``                    in     synchronous reset, active low, from the top's retiming stage
+``load_ready``               out    the lane can take a new block
+``load_valid``               in     a load word is present this cycle
+``load_data[63:0]``          in     block bits, first bit of the block in bit 0
+``load_last``                in     last word of the block
+``load_bits[6:0]``           in     with ``load_last``: valid bits in this word, 1 to 64, or 0 for an empty block
+``load_oversize``            in     with ``load_last``: the block was cut at 4,096 bytes
+``load_seq[15:0]``           in     the block's sequence number, with every word
+``load_mark``                in     a mark is recorded with this word
+``load_mark_offset[14:0]``   in     with ``load_mark``: bit offset of the rejected magic in the block
+``load_mark_rand``           in     with ``load_mark``: its randomised bit was 1
+``load_mark_ptr``            in     with ``load_mark``: its origin pointer was 2,048 or more
+``out_valid``                out    an output beat is present
+``out_ready``                in     the top takes the output beat at this edge if ``out_valid`` is high
+``out_data[255:0]``          out    output bytes, byte 0 in bits 7:0
+``out_keep[31:0]``           out    byte enables, contiguous from byte 0
+``out_last``                 out    last data beat of the block
+``out_seq[15:0]``            out    the block's sequence number
+``done_valid``               out    a completion record is present
+``done_ready``               in     the top takes the record at this edge if ``done_valid`` is high
+``done_seq[15:0]``           out    sequence number
+``done_crc[31:0]``           out    computed CRC (0 for a format error)
+``done_crc_stored[31:0]``    out    CRC from the block header
+``done_crc_error``           out    the computed CRC differs from the stored one
+``done_error[3:0]``          out    format error code
+``done_next[1:0]``           out    next-header error: bit 0 randomised, bit 1 origin pointer
+``done_bytes[23:0]``         out    output bytes of the block
+``stat_[15:0]``              out    status, below
+``ctl_clear``                in     one-cycle pulse that clears the sticky status
+``scan_en``                  in     scan shift enable
+``test_mode``                in     test mode
+``scan_in[7:0]``             in     scan chain inputs
+``scan_out[7:0]``            out    scan chain outputs
+===========================  =====  ====================================================================
 
 Load. While ``load_ready`` is high the top may start a block. The words of a block follow at one per cycle or with
 gaps, with ``load_valid`` high for each, and the lane takes every word offered. The word carrying the first bit of

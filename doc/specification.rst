@@ -8,7 +8,7 @@ on its own clock enables it and reads its counters. The accelerator carries two 
 
 The design is built in ASAP7 with OpenROAD-flow-scripts at 850 MHz at the slow corner. It has two levels: the lane
 ``bzd_lane``, hardened once and placed ``LANES`` times, and the top ``bzd_top``, which holds the lanes and the shared
-logic. All 104 SRAM macros of an eight-lane build are in the lanes. The ports, beats, registers and resets are
+logic. All SRAM macros are in the lanes, 13 in each, 78 in the six-lane build. The ports, beats, registers and resets are
 specified in the interface document, and the lane's internal units in the lane microarchitecture document.
 
 Data flow
@@ -76,9 +76,9 @@ buffer and fills the next-pointer vector. A block therefore costs B plus the lar
 against the 8,000 that the throughput needs, a margin of 19%. No clearing pass is needed, because a 128-bit
 first-touch vector makes each count word read as zero until it is first written in the block.
 
-A full block decodes to at least 1,639 bytes (runs of four with a count of 0). Eight lanes then give
-8 x 1,639 / 6,470 = 2.03 bytes a cycle, and about 2.5 for text-like data, against the 2.0 required, or 0.25 bytes a
-cycle for each lane. A block whose RLE1 output passes about 15,000 bytes is bound by its output instead, at four bytes
+A full block decodes to at least 1,639 bytes (runs of four with a count of 0). A lane then gives
+1,639 / 6,470 = 0.253 bytes a cycle, and about 0.31 for text-like data, against the 0.25 required for each lane. Six
+lanes give at least 1.52 bytes a cycle. A block whose RLE1 output passes about 15,000 bytes is bound by its output instead, at four bytes
 a cycle.
 
 Decoding stops with a format error, and emits no data, on the conditions listed in the interface document. All of them
@@ -112,28 +112,31 @@ Lane count
 ``LANES`` in ``bzd_pkg`` is set once, after the first synthesis of both levels, to the value from 6 to 8 whose total
 cell count (top plus ``LANES`` lanes) comes nearest 240,000. Throughput scales at 0.25 bytes a cycle for each lane.
 
-The first synthesis (Yosys with ``read_slang``, mapped to the RVT library at the slow corner, macros and clock-gate
-cells as black boxes, before scan and the physical flow) gave these counts.
+The first synthesis of each level in the physical flow (``1_synth``, mapped at the slow corner with LVT first, macros
+and the lane as black boxes, before scan) gave the counts below. Buffers and ties are counted apart, as the sign-off
+command counts logic cells. The top was synthesized with eight lane instances.
 
-======================  ==========  ==========
-Level                   Cells       Estimate
-======================  ==========  ==========
-``bzd_lane``            28,556      28,000
-``bzd_top`` alone       18,628      16,000
-======================  ==========  ==========
+====================  ==========  ================  ==========  ==========
+Level                 All cells   Buffers and ties  Logic       Estimate
+====================  ==========  ================  ==========  ==========
+``bzd_lane``          39,702      3,148             36,554      28,000
+``bzd_top`` alone     25,643      2,115             23,528      16,000
+====================  ==========  ================  ==========  ==========
 
-======  ==============
-LANES   Total cells
-======  ==============
-6       189,964
-7       218,520
-8       247,076
-======  ==============
+======  ===========================  ===========================
+LANES   Total logic cells            Total cells
+======  ===========================  ===========================
+6       242,852                      263,855
+7       279,406                      303,557
+8       315,960                      343,259
+======  ===========================  ===========================
 
-Eight lanes come nearest 240,000, 3% over, so ``LANES`` is 8. The top is 16% over its estimate, mostly in the
-registers that take each lane's 306-bit output on arrival and in the egress stage's spare register, which the
-registered ready needs. Lane i stands in column i mod 4 counted from the west, lanes 0 to 3 in the south row, and
-the two lanes of a column share one reset retiming stage.
+Six lanes come nearest 240,000 on either count, 1% over in logic cells, so ``LANES`` is 6 and the design holds 78
+macros. The lane is 31% over its estimate of logic cells and the top 47%. The lane's move-to-front list and table
+builder and the top's merge, with its registers that take each lane's 306-bit output on arrival, account for most of
+it. A generic mapping of the same RTL with ABC gave 28,556 cells for the lane and 18,628 for the top; the flow maps
+without ABC, which costs cells and gains timing. Lane i stands in column i mod 3 counted from the west, lanes 0 to 2
+in the south row, and the two lanes of a column share one reset retiming stage.
 
 Clocks, resets and modes
 ------------------------
@@ -166,7 +169,7 @@ groups. The minimum reset lengths in the interface document cover these synchron
 Floorplan
 ---------
 
-The top is a 2:1 rectangle. The lanes stand in two rows of four, the south row in R0 and the north row mirrored in
+The top is a 2:1 rectangle. The six lanes stand in two rows of three, the south row in R0 and the north row mirrored in
 MX, so that every lane faces a horizontal spine along the middle. A lane's pins are on its edge that faces the spine,
 with the clock pin at the centre. The spine holds the scanner at its west end beside the ingress pins, the register
 block at its west end near the register port pins on the south edge, and the merge and CRC combine at its east end
@@ -181,17 +184,20 @@ Item                                                   Area (um2)
 8 x ``fakeram7_256x32`` (8.36 x 42.0)                  2,809
 4 x ``fakeram_256x64`` (16.72 x 42.0)                  2,809
 ``fakeregfile_128x64`` (8.36 x 33.6)                   281
-synthesized cells                                      4,500
-growth through scan, the clock tree and repair, 16%    720
-spares and taps                                        250
-total                                                  11,369
-core at 52%                                            21,860
+synthesized cells in the flow                          5,075
+growth through scan, the clock tree and repair, 33%    1,675
+spares, 3.5% of cell area                              240
+total                                                  12,889
+core at 52%                                            24,790
 =====================================================  ============
 
+The growth is the one measured from synthesis to global routing on the first lane layout, at 151 by 145 um, where the
+lane reached 59.9% and so needs the larger core above.
+
 The 2:1 rule fixes the lane's aspect from the spine height S, the die margin m and the 12 um channels. With lane width
-w and height h, the top is 4w + 36 + 2m wide and 2h + S + 2m high, so w = h + (2S + 2m - 36)/4. A spine of 24 um and
-margins of 6 um give w = h + 6, a lane of about 151 by 145 um and a top of about 651 by 325 um. The outline is fixed at
-RTL freeze from the measured cell area and growth.
+w and height h, the top is 3w + 24 + 2m wide and 2h + S + 2m high, so w = (4h + 2S + 2m - 24)/3. A spine of 24 um and
+margins of 6 um give w = (4h + 36)/3, a lane of about 189 by 133 um and a top of about 603 by 302 um. The outline is
+fixed at RTL freeze from the measured cell area and growth.
 
 Inside a lane seen in R0, the eight next-pointer banks lie along the edge away from the pins as four pairs, one of
 each pair mirrored, each pair facing a pin channel, with the chase and scatter logic just inside them and the count
@@ -209,7 +215,7 @@ pin as a sink with the lane's own insertion delay, so that top and lane flops ar
 ============================================  ==========
 Insertion from ``core_clk``                   Budget
 ============================================  ==========
-top trunk to the far tap (about 700 um)       300 ps
+top trunk to the far tap (about 600 um)       300 ps
 lane tree                                     250 ps
 total, against a limit of 595 ps              550 ps
 ============================================  ==========
@@ -280,7 +286,7 @@ is at 20% of the 10 ns period, 2 ns, as at the top.
 Test and the metal-only revision
 --------------------------------
 
-Full scan covers both levels. The lane has 8 chains and the top 16, each top chain passing through four lane chains.
+Full scan covers both levels. The lane has 8 chains and the top 16, each top chain passing through three lane chains.
 The register-domain flops lead chain 15 and join its core part through a lockup latch. Otherwise a chain stays in one
 clock domain, and no chain ends on a synchronizer's first stage. Clock gates are the kit's ICG cells behind a wrapper,
 with their test enable on ``scan_en``.

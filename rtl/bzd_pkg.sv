@@ -1,7 +1,7 @@
 package bzd_pkg;
 
   // lane count, set from the first synthesis of both levels
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   localparam int SEQ_W = 16;
   localparam int ERR_W = 4;
