@@ -48,13 +48,13 @@ ci-lane-place:
 	$(ORFS_LANE) 3_3_place_gp
 
 # CI takes no lane to GDS, so the top is judged against views of the placed lane, in folders of their own. Its
-# synthesis is flat around the lane as a black box, since hierarchical synthesis wants the block's cost, and keeps
-# the memories' views, since the lane's body is still elaborated.
+# synthesis leaves out the lane's views and makes the lane a black box, so the top's configuration synthesizes it
+# flat and keeps only the memories' views, which the lane's body still needs when it is elaborated.
 ci-early: ci-lane-place
 	$(SIGNOFF) signoff/bzd_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_lane_early
 	$(MAKE) lane-views VIEW_STAGE=3_3_place_gp LANE_VIEW_DIR=$(LANE_PLACED_VIEWS)
-	$(ORFS_TOP) FLOW_VARIANT=ci ADDITIONAL_LEFS= ADDITIONAL_LIBS="$(RAM_LIBS)" SYNTH_BLACKBOXES=bzd_lane \
-	  SYNTH_HIERARCHICAL=0 $(TOP_CI_RESULTS)/1_2_yosys.v
+	$(ORFS_TOP) FLOW_VARIANT=ci LANE_LEF= LANE_SLOW_LIB= LANE_FAST_LIB= SYNTH_BLACKBOXES=bzd_lane \
+	  $(TOP_CI_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) signoff/bzd_top.toml --early $(TOP_CI_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_PLACED_VIEWS) \
 	  --out $(SIGNOFF_OUT)/ci_top_early
 

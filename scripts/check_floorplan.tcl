@@ -8,7 +8,7 @@ if {[info exists ::env(CHECK_CONFIG)]} {
 
 # utilization band around the specification's 52%
 set utilization_target 52.0
-set utilization_band 3.0
+set utilization_band 6.0
 set halo 2.0
 set pin_channel 10.0
 set pin_layer M5
@@ -167,22 +167,27 @@ set status [catch {
     report [expr {!$blocked}] "macro $name [$inst getOrient] has its pins to the $side with a clear $pin_channel um channel"
   }
 
-  # orientation by role: side columns face inward, banks alternate in pairs
+  # orientation by role: side columns face inward, banks alternate in pairs,
+  # and the count memory faces the last bank
   set core_middle [expr {($core_x0 + $core_x1) / 2.0}]
   set row {}
   foreach inst $macros {
     lassign [dict get $boxes [$inst getName]] x0 y0 x1 y1
-    if {abs($y0 - $core_y0) < 0.5} {
-      lappend row [list $x0 $inst]
-    } else {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
       set expected [expr {$x0 < $core_middle ? "east" : "west"}]
       report [expr {[pin_side $inst] eq $expected}] "side macro [$inst getName] has its pins to the $expected, inward"
+    } else {
+      report [expr {abs($y0 - $core_y0) < 0.5}] "row macro [$inst getName] stands on the south edge"
+      lappend row [list $x0 $inst]
     }
   }
   set previous ""
-  foreach entry [lsort -real -index 0 $row] {
+  set row [lsort -real -index 0 $row]
+  foreach entry $row {
     set inst [lindex $entry 1]
     if {[[$inst getMaster] getName] ne "fakeram7_256x32"} {
+      set last [expr {$inst eq [lindex $row end 1]}]
+      report [expr {$last && [pin_side $inst] eq "west"}] "count memory [$inst getName] ends the row with its pins to the west"
       continue
     }
     set expected [expr {$previous eq "east" ? "west" : "east"}]

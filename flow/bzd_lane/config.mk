@@ -34,11 +34,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
 
-# outline of the lane as placed in R0, pins on the north edge
-export DIE_AREA = 0 0 151.2 145.08
-export CORE_AREA = 1.08 1.08 150.12 144.0
+# outline of the lane as placed in R0, pins on the north edge. The width is a
+# multiple of the site and the M5 pitch and the height one of the row and the
+# M4 pitch, so that every lane of the top lies on the same tracks.
+export DIE_AREA = 0 0 190.512 133.92
+export CORE_AREA = 1.08 1.08 189.432 132.84
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
-export LANE_PIN_SPAN = 20 131
+export LANE_PIN_SPAN = 20 170.5
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2

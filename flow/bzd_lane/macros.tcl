@@ -45,14 +45,35 @@ expect $buffers 2 "the compressed block"
 set mtf [macros_of fakeram_256x64 u_mid]
 expect $mtf 1 "the move-to-front output"
 
-# next-pointer banks along the south edge: pairs face a pin channel,
-# backs close together, the count memory at the east end of the row
+# side columns from the south edge up, pins turned inward: the compressed
+# block on the west, move-to-front and code tables on the east
+set stack_gap 2.0
+lassign [macro_size [lindex $buffers 0]] column_width column_height
+set y $core_bottom
+foreach name $buffers {
+  place_macro -macro_name $name -location [list $core_left $y] -orientation MY
+  set y [expr {$y + $column_height + $stack_gap}]
+}
+set y $core_bottom
+set east_column [expr {$core_right - $column_width}]
+foreach name [concat $mtf $tables] {
+  place_macro -macro_name $name -location [list $east_column $y] -orientation R0
+  set y [expr {$y + $column_height + $stack_gap}]
+}
+
+# next-pointer banks along the south edge between the columns: pairs face a
+# pin channel, backs close together, the count memory at the east end
 set pin_channel 10.0
 set back_gap 2.0
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 lassign [macro_size [lindex $counts 0]] count_width count_height
+set row_west [expr {$core_left + $column_width + $pin_channel}]
+set row_east [expr {$east_column - $pin_channel}]
 set row_width [expr {4 * (2 * $bank_width + $pin_channel) + 3 * $back_gap + $pin_channel + $count_width}]
-set x [expr {$core_left + (($core_right - $core_left) - $row_width) / 2.0}]
+if {$row_width > $row_east - $row_west} {
+  error "the bank row needs $row_width um between the side columns, which leave [expr {$row_east - $row_west}] um"
+}
+set x [expr {$row_west + ($row_east - $row_west - $row_width) / 2.0}]
 foreach {west east} $banks {
   place_macro -macro_name $west -location [list $x $core_bottom] -orientation MY
   set x [expr {$x + $bank_width + $pin_channel}]
@@ -61,22 +82,6 @@ foreach {west east} $banks {
 }
 set x [expr {$x - $back_gap + $pin_channel}]
 place_macro -macro_name [lindex $counts 0] -location [list $x $core_bottom] -orientation R0
-
-# side columns above the bank row, pins turned inward
-set column_gap 6.0
-set stack_gap 2.0
-lassign [macro_size [lindex $buffers 0]] column_width column_height
-set y [expr {$core_bottom + $bank_height + $column_gap}]
-foreach name $buffers {
-  place_macro -macro_name $name -location [list $core_left $y] -orientation MY
-  set y [expr {$y + $column_height + $stack_gap}]
-}
-set y [expr {$core_bottom + $bank_height + $column_gap}]
-set east_column [expr {$core_right - $column_width}]
-foreach name [concat $mtf $tables] {
-  place_macro -macro_name $name -location [list $east_column $y] -orientation R0
-  set y [expr {$y + $column_height + $stack_gap}]
-}
 
 # soft blockages keep global placement out of the pin channels and column
 # fronts, so that their mouths stay open, while buffers may still go there

@@ -40,12 +40,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(RAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(RAM_LIBS)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
-# a 2:1 outline: four lane columns with 12 um channels and 6 um margins, two
-# lane rows around a spine of about 24 um
-export DIE_AREA = 0 0 652.8 326.4
-export CORE_AREA = 1.08 1.08 651.72 325.32
+# a 2:1 outline: three lane columns with 12 um channels, two lane rows around
+# a spine of about 24 um, and margins of about 6 um
+export DIE_AREA = 0 0 606.96 303.48
+export CORE_AREA = 1.08 1.08 605.88 302.4
 export LANE_CHANNEL = 12.0
-export LANE_MARGIN = 6.0
+export LANE_SPINE = 24.0
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 1 1

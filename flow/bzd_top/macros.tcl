@@ -4,7 +4,6 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set channel $::env(LANE_CHANNEL)
-set margin $::env(LANE_MARGIN)
 
 set lanes {}
 foreach inst [$block getInsts] {
@@ -14,29 +13,36 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [lsort -integer -index 0 $lanes]
-if {[llength $lanes] == 0} {
-  error "no bzd_lane instance found"
+if {[llength $lanes] == 0 || [llength $lanes] % 2 != 0} {
+  error "found [llength $lanes] bzd_lane instances, expected an even number"
 }
 
+# the lanes and channels are centred, with the west edge on the M5 track
+# pitch so that the lane pins stay on the top's tracks, and the rows on the
+# cell row pitch
 set master [[lindex $lanes 0 1] getMaster]
 set lane_width [expr {[$master getWidth] / double($dbu)}]
 set lane_height [expr {[$master getHeight] / double($dbu)}]
-set columns [expr {([llength $lanes] + 1) / 2}]
+set columns [expr {[llength $lanes] / 2}]
 set row_width [expr {$columns * $lane_width + ($columns - 1) * $channel}]
-set west [expr {($die_width - $row_width) / 2.0}]
-set spine [expr {$die_height - 2 * $margin - 2 * $lane_height}]
-puts "lanes: $columns columns, west margin [format %.2f $west] um, spine [format %.2f $spine] um"
+set track_pitch 0.048
+set row_pitch 0.27
+set west [expr {$track_pitch * round(($die_width - $row_width) / 2.0 / $track_pitch)}]
+set south [expr {$row_pitch * round(($die_height - 2 * $lane_height - $::env(LANE_SPINE)) / 2.0 / $row_pitch)}]
+set north [expr {$die_height - $south - $lane_height}]
+puts [format "lanes: %d columns, margins %.3f um west, %.3f um south, spine %.2f um" \
+  $columns $west $south [expr {$north - $south - $lane_height}]]
 
-# lane 2c stands in column c of the south row in R0 and lane 2c + 1 above it
-# in the north row in MX, so that both face the spine and share the column's
-# reset flop and clock tap
+# lane i stands in column i mod 3 of six lanes, lanes 0 to 2 in the south row
+# in R0 and lanes 3 to 5 in the north row in MX, so that lanes i and i + 3
+# face each other across the spine and share the column's reset flop
 foreach entry $lanes {
   lassign $entry index inst
-  set x [expr {$west + ($index / 2) * ($lane_width + $channel)}]
-  if {$index % 2 == 0} {
-    place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation R0
+  set x [expr {$west + ($index % $columns) * ($lane_width + $channel)}]
+  if {$index < $columns} {
+    place_macro -macro_name [$inst getName] -location [list $x $south] -orientation R0
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$die_height - $margin - $lane_height}]] -orientation MX
+    place_macro -macro_name [$inst getName] -location [list $x $north] -orientation MX
   }
   $inst setPlacementStatus FIRM
 }

@@ -16,15 +16,17 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # rows there reach the grid, and seven more pairs over each lane
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set lane [[ord::get_db] findMaster bzd_lane]
-set lane_width [expr {[$lane getWidth] / double($dbu)}]
-set lane_pitch [expr {$lane_width + $::env(LANE_CHANNEL)}]
+set lane_wests {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bzd_lane"} {
+    lappend lane_wests [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  }
+}
+set lane_wests [lsort -real -unique $lane_wests]
+set lane_width [expr {[[[ord::get_db] findMaster bzd_lane] getWidth] / double($dbu)}]
+set lane_pitch [expr {[lindex $lane_wests 1] - [lindex $lane_wests 0]}]
+set channel_middle [expr {([lindex $lane_wests 0] + $lane_width + [lindex $lane_wests 1]) / 2.0}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
-set lanes [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] bzd_lane]]
-set columns [expr {($lanes + 1) / 2}]
-set west [expr {($die_width - $columns * $lane_pitch + $::env(LANE_CHANNEL)) / 2.0}]
-set channel_middle [expr {$west + $lane_width + $::env(LANE_CHANNEL) / 2.0}]
 set strap_pitch [expr {$lane_pitch / 8.0}]
 set strap_offset [expr {fmod($channel_middle - 2.4 - $core_left, $strap_pitch)}]
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch -offset $strap_offset

@@ -12,7 +12,11 @@ if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 source $::env(FUNC_SDC)
-estimate_parasitics -placement
+if {[string index $stage 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # slack at each corner, OCV and uncertainty from the SDC
 report_worst_slack -max
