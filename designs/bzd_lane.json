@@ -48,7 +48,10 @@
       "+test=caps",
       "+test=marks",
       "+test=expand",
-      "+test=minimum"
+      "+test=minimum",
+      "+test=tables",
+      "+test=lengths",
+      "+test=runs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -382,6 +382,216 @@ def lane_minimum():
     check(all(len(result.output) == 1639 and result.nblock == FULL for result in results), "lane_minimum sizes")
 
 
+# code-length profiles, grown from a complete code by splitting one leaf at a time
+
+def split_lengths(count, pick):
+    lengths = [1, 1]
+    while len(lengths) < count:
+        length = lengths.pop(pick(lengths))
+        lengths += [length + 1, length + 1]
+    return sorted(lengths)
+
+
+def balanced(lengths):
+    return lengths.index(min(lengths))
+
+
+# the longest leaf below target, then the shortest below the maximum
+def deep(target):
+    def pick(lengths):
+        below = [index for index, length in enumerate(lengths) if length < target]
+        if below:
+            return max(below, key=lambda index: lengths[index])
+        return min((index for index, length in enumerate(lengths) if length < lane.MAX_CODE_LENGTH),
+                   key=lambda index: lengths[index])
+    return pick
+
+
+def scattered(rng):
+    def pick(lengths):
+        return rng.choice([index for index, length in enumerate(lengths) if length < lane.MAX_CODE_LENGTH])
+    return pick
+
+
+def profiles(rng, alphabet):
+    picks = [balanced, deep(20), deep(11), scattered(rng), deep(16), deep(5)]
+    return [split_lengths(alphabet, pick) for pick in picks]
+
+
+# a de Bruijn sequence of order two, so that every ordered pair of tables follows once, a table after itself too
+def table_walk(tables):
+    word = [0] * 3
+    walk = []
+
+    def extend(length, period):
+        if length > 2:
+            if 2 % period == 0:
+                walk.extend(word[1:period + 1])
+            return
+        word[length] = word[length - period]
+        extend(length + 1, period)
+        for value in range(word[length - period] + 1, tables):
+            word[length] = value
+            extend(length + 1, length)
+
+    extend(1, 1)
+    return walk + walk[:1]
+
+
+def profile_block(rng, size, offset, permuted):
+    data = bytes(rng.randrange(256) for _ in range(size))
+    tables = profiles(rng, 258)
+    for index in permuted:
+        rng.shuffle(tables[index])
+    rotation = rng.randrange(6)
+    tables = tables[rotation:] + tables[:rotation]
+    walk = table_walk(6)
+    probe = writer.encode_block(data, used=writer.ALL_BYTES, lengths=tables, selectors=[0])
+    groups = (len(probe.symbols) + lane.GROUP_SYMBOLS - 1) // lane.GROUP_SYMBOLS
+    selectors = [walk[(offset + index) % len(walk)] for index in range(groups)]
+    return encoded(data, used=writer.ALL_BYTES, lengths=tables, selectors=selectors)
+
+
+# no run reaches four, so that no run count outside the map is written
+def map_block(rng, used, size):
+    if len(used) == 1:
+        return encoded(bytes(used) * 3, used=used)
+    data = bytearray(used)
+    while len(data) < len(used) + size:
+        value = rng.choice(used)
+        if data[-3:] != bytes([value]) * 3:
+            data.append(value)
+    return encoded(bytes(data), used=sorted(used))
+
+
+def map_sets(rng):
+    sets = []
+    for group in range(16):
+        values = list(range(16 * group, 16 * group + 16))
+        sets.append(rng.sample(values, 1 + group % 3))
+        sets.append(values)
+        sets.append([16 * other + rng.randrange(16) for other in range(16) if other != group])
+    sets.append(list(range(256)))
+    for parity in range(2):
+        sets.append([value for value in range(256) if value // 16 % 2 == parity])
+        sets.append([value for value in range(256) if value // 16 % 2 == parity and value % 2 == parity])
+    for _ in range(6):
+        groups = rng.randrange(1, 1 << 16)
+        sets.append([value for value in range(256) if groups >> (value // 16) & 1 and rng.random() < 0.4]
+                    or [rng.randrange(256)])
+    return sets
+
+
+def lane_tables():
+    rng = random.Random(107)
+    blocks = []
+    for index in range(4):
+        permuted = [(index + step) % 6 for step in range(3)]
+        blocks.append(profile_block(rng, 1700, 9 * index, permuted))
+    for used in map_sets(rng):
+        blocks.append(map_block(rng, used, rng.randint(60, 240)))
+    results = lane_case("lane_tables", [load(block, seq) for seq, block in enumerate(blocks)])
+    check(not any(result.error or result.crc_error for result in results), "lane_tables has a failure")
+    lengths = set()
+    for block in blocks[:4]:
+        check(len(block.lengths) == 6 and len(block.selectors) <= lane.MAX_SELECTORS, "profile block shape")
+        lengths |= {length for table in block.lengths for length in table}
+    check(lengths == set(range(1, lane.MAX_CODE_LENGTH + 1)), "profile blocks miss a code length")
+    pairs = set()
+    for block in blocks[:4]:
+        pairs |= set(zip(block.selectors, block.selectors[1:]))
+    check(len(pairs) == 36, "profile blocks miss a table switch")
+    check(max(result.in_use for result in results) == 256 and min(result.in_use for result in results) == 1,
+          "symbol maps")
+
+
+# code lengths walked out of range and back within one symbol's delta run
+def excursion(kind, current, lead):
+    if kind == "high":
+        return "11" * lead + "10" * (21 - current + lead) + "11" * (21 - current)
+    if kind == "low":
+        return "10" * lead + "11" * (current + lead) + "10" * current
+    if kind == "top":
+        return "11" * lead + "10" * (20 - current + lead) + "11" * (20 - current)
+    return "10" * lead + "11" * (current + lead - 1) + "10" * (current - 1)
+
+
+def length_block(rng, kind, lead, place):
+    block = text_block(rng, rng.randint(60, 260))
+    table = rng.randrange(len(block.lengths))
+    lengths = block.lengths[table]
+    symbol = (0, len(lengths) - 1, rng.randrange(len(lengths)))[place]
+    current = lengths[symbol - 1] if symbol else lengths[0]
+    if kind in ("high", "top"):
+        lead = min(lead, current - 1)
+    else:
+        lead = min(lead, lane.MAX_CODE_LENGTH - current)
+    block.delta_prefix = {(table, symbol): excursion(kind, current, lead)}
+    if kind in ("top", "bottom"):
+        good(block)
+    return block
+
+
+def lane_lengths():
+    rng = random.Random(108)
+    blocks = []
+    expected = []
+    for index in range(96):
+        kind = ("high", "low", "top", "bottom")[index % 4]
+        blocks.append(length_block(rng, kind, index // 4 % 20, index // 8 % 3))
+        expected.append(5 if kind in ("high", "low") else 0)
+    for start in (0, 21, 31, 1, 20):
+        block = text_block(rng, rng.randint(60, 260))
+        table = rng.randrange(len(block.lengths))
+        block.length_starts = [lengths[0] for lengths in block.lengths]
+        block.length_starts[table] = start
+        if start in (1, 20):
+            good(block)
+        blocks.append(block)
+        expected.append(5 if start in (0, 21, 31) else 0)
+    results = lane_case("lane_lengths", [load(block, seq) for seq, block in enumerate(blocks)])
+    check([result.error for result in results] == expected, "lane_lengths codes are not the intended ones")
+
+
+def runs_first_stage(rng, counts, groups):
+    block = bytearray()
+    previous = -1
+    for count in counts:
+        for _ in range(rng.randrange(groups + 1)):
+            value = rng.choice([value for value in range(256) if value != previous])
+            block.extend(bytes([value]) * rng.randint(1, 3))
+            previous = value
+        value = rng.choice([value for value in range(256) if value != previous])
+        block.extend(bytes([value]) * 4 + bytes([count]))
+        previous = -1
+        following = rng.choice([other for other in range(256) if other != value])
+        block.append(following)
+        previous = following
+    return bytes(block)
+
+
+def runs_block(rng, counts, groups=3):
+    block = writer.encode_first_stage(runs_first_stage(rng, counts, groups))
+    good(block)
+    return block
+
+
+def lane_runs():
+    rng = random.Random(109)
+    blocks = []
+    for _ in range(2):
+        counts = list(range(256))
+        rng.shuffle(counts)
+        blocks.append(runs_block(rng, counts, 1))
+    counts = list(range(256)) * 2
+    rng.shuffle(counts)
+    for index in range(48):
+        blocks.append(runs_block(rng, counts[index * len(counts) // 48:(index + 1) * len(counts) // 48]))
+    results = lane_case("lane_runs", [load(block, seq) for seq, block in enumerate(blocks)])
+    check(not any(result.error or result.crc_error for result in results), "lane_runs has a failure")
+    check(len({len(result.output) % lane.BEAT_BYTES for result in results}) > 16, "lane_runs last beat sizes")
+
+
 # top cases
 
 def top_workload():
@@ -539,8 +749,8 @@ def main():
             if os.path.isdir(path):
                 shutil.rmtree(path)
     os.makedirs(CASES, exist_ok=True)
-    for build in (lane_workload, lane_errors, lane_caps, lane_marks, lane_expand, lane_minimum,
-                  top_workload, top_errors, top_caps, top_false_magic, top_window, top_multi):
+    for build in (lane_workload, lane_errors, lane_caps, lane_marks, lane_expand, lane_minimum, lane_tables,
+                  lane_lengths, lane_runs, top_workload, top_errors, top_caps, top_false_magic, top_window, top_multi):
         build()
     total = sum(sizes(os.path.join(CASES, name)) for name in os.listdir(CASES)
                 if os.path.isdir(os.path.join(CASES, name)))

@@ -138,6 +138,13 @@ module bzd_lane_tb;
   int           hold_start;
   logic [15:0]  hold_seq;
 
+  // scheduled output stalls
+  bit           stall_schedule = 0;
+  int           stall_left;
+  int           stall_index;
+  bit           stall_last_offered;
+  int           stall_count [6];
+
   // hold rules
   bit           out_pending;
   logic [304:0] out_held;
@@ -487,8 +494,53 @@ module bzd_lane_tb;
         out_ready = out_ready_pct >= 100 || $urandom_range(99) < out_ready_pct;
       end
       done_ready = done_ready_pct >= 100 || $urandom_range(99) < done_ready_pct;
+      if (stall_schedule) begin
+        schedule_stall();
+      end
     end
   end
+
+  function automatic int beats_to_last(input int index);
+    for (int i = index; i < out_beats; i++) begin
+      if (out_file[i][304]) begin
+        return i - index;
+      end
+    end
+    return out_beats;
+  endfunction
+
+  // a hold starts as each of a block's last four beats is awaited (positions 3 to 0), after its last beat is taken
+  // (4) and when its last beat is offered (5). the length steps by 7 so that every position sees 1 to 40 cycles.
+  task automatic schedule_stall();
+    int position;
+    int distance;
+    position = -1;
+    if (out_index != stall_index) begin
+      stall_index = out_index;
+      stall_last_offered = 0;
+      distance = beats_to_last(out_index);
+      if (out_index > 0 && out_file[out_index - 1][304]) begin
+        position = 4;
+      end else if (distance <= 3) begin
+        position = distance;
+      end
+    end else if (out_valid && out_last && !stall_last_offered) begin
+      stall_last_offered = 1;
+      position = 5;
+    end
+    if (position >= 0 && stall_left == 0) begin
+      stall_left = 1 + (7 * stall_count[position] + 13 * position) % 40;
+      stall_count[position]++;
+    end
+    // outside the holds out_ready waits for out_valid, as AXI4-Stream lets a consumer do, so a beat that is only
+    // raised once ready is high hangs the run
+    if (stall_left > 0) begin
+      out_ready = 1'b0;
+      stall_left--;
+    end else begin
+      out_ready = out_valid;
+    end
+  endtask
 
   // every output comes from a flop, so none may move between edges when the inputs change at the falling edge
   initial begin
@@ -740,6 +792,25 @@ module bzd_lane_tb;
     end
   endtask
 
+  task automatic test_runs();
+    stall_schedule = 1;
+    stall_left = 0;
+    stall_index = 0;
+    stall_last_offered = 0;
+    for (int p = 0; p < 6; p++) begin
+      stall_count[p] = 0;
+    end
+    probe_outputs = 1;
+    run_case(case_name);
+    note($sformatf("stalls by position: %0d %0d %0d %0d %0d %0d", stall_count[0], stall_count[1], stall_count[2],
+                   stall_count[3], stall_count[4], stall_count[5]));
+    for (int p = 0; p < 5; p++) begin
+      if (stall_count[p] < 40) begin
+        fail($sformatf("only %0d stalls at position %0d, fewer than the 40 lengths", stall_count[p], p));
+      end
+    end
+  endtask
+
   task automatic wait_block(input logic [127:0] record);
     while (out_index < out_beats && out_file[out_index][303:288] == record[110:95]) begin
       @(negedge clk);
@@ -804,7 +875,8 @@ module bzd_lane_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "clear": test_clear();
-      "caps", "marks", "expand", "minimum": run_case(case_name);
+      "caps", "marks", "expand", "minimum", "tables", "lengths": run_case(case_name);
+      "runs": test_runs();
       default: fail({"unknown test ", test_name});
     endcase
 

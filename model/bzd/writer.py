@@ -162,6 +162,7 @@ class Block:
     extra_selectors: list = field(default_factory=list)
     tail: str = ""
     nblock: int = 0
+    delta_prefix: dict = None
 
     def selector_code(self):
         if self.selector_positions is not None:
@@ -210,6 +211,8 @@ class Block:
                 if table == 0 and symbol == 0 and self.pad_pairs:
                     pair = "1011" if current < lane.MAX_CODE_LENGTH else "1110"
                     out.raw(pair * self.pad_pairs)
+                if self.delta_prefix:
+                    out.raw(self.delta_prefix.get((table, symbol), ""))
                 while current < length:
                     out.raw("10")
                     current += 1
@@ -282,6 +285,25 @@ def encode_block(data, tables=None, used=None, lengths=None, selectors=None, max
         selectors = chosen
     return Block(block_crc(data), orig, list(used), symbols, lengths, list(selectors), data=bytes(data),
                  nblock=len(block))
+
+
+# a block given after the first run-length stage, which may hold run counts of 252 to 255 that no encoder writes
+def encode_first_stage(block, tables=None, used=None, lengths=None, selectors=None, max_length=ENCODER_MAX_LENGTH):
+    if len(block) > lane.BLOCK_BYTES:
+        raise WriterError("block of %d bytes after the first stage" % len(block))
+    if used is None:
+        used = sorted(set(block))
+    last, orig = transform(block)
+    symbols = move_to_front(last, used)
+    if lengths is None:
+        lengths, chosen = choose_tables(symbols, len(used) + 2, tables, max_length)
+    else:
+        lengths = [list(table) for table in lengths]
+        chosen = best_selectors(symbols, lengths)
+    if selectors is None:
+        selectors = chosen
+    data = lane.run_length_decode(block)
+    return Block(block_crc(data), orig, list(used), symbols, lengths, list(selectors), data=data, nblock=len(block))
 
 
 # the data of a crafted block is whatever its symbols decode to
