@@ -39,7 +39,7 @@ SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
 test: ci-bench-lane ci-bench-top ci-lane-place ci-early ci-floorplan
 
 ci-bench-lane:
-	$(SIGNOFF) signoff/bzd_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_lane
+	$(SIGNOFF) signoff/bzd_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lane
 
 ci-bench-top:
 	$(SIGNOFF) signoff/bzd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top
