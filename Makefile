@@ -42,7 +42,7 @@ ci-bench-lane:
 	$(SIGNOFF) signoff/bzd_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lane
 
 ci-bench-top:
-	$(SIGNOFF) signoff/bzd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top
+	$(SIGNOFF) signoff/bzd_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
 
 ci-lane-place:
 	$(ORFS_LANE) 3_3_place_gp
