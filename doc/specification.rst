@@ -156,7 +156,8 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 the synchronized core reset through one register stage at each lane column, so the lane's ``rst_n`` is a synchronous
 input, and the lane resets synchronously. The kit's scan flops have no asynchronous reset, so apart from the reset
 synchronizers every flop is reset synchronously, and the ports that must not accept a transfer during reset are gated
-by the asynchronously asserted synchronizer output.
+by the asynchronously asserted synchronizer output. The core reset has a second synchronizer beside the egress pins
+for the gate on ``m_axis_tvalid``, since the path from the one at the clock corner crosses the whole die.
 
 The register port crosses into the core domain by a four-phase handshake. Request and acknowledge each pass through a
 two-flop synchronizer, and the address, direction and write data are held in flops without reset for the duration of

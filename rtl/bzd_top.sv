@@ -53,6 +53,16 @@ module bzd_top
     .rst_out_n (core_reset_n)
   );
 
+  // a second synchronizer beside the egress pins, since the gate on m_axis_tvalid cannot reach back across the die
+  logic egress_reset_n;
+
+  bzd_reset_sync u_egress_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (egress_reset_n)
+  );
+
   bzd_reset_sync u_csr_reset (
     .clk       (csr_clk),
     .rst_in_n  (csr_rst_n),
@@ -328,7 +338,7 @@ module bzd_top
     .egress_keep          (m_axis_tkeep),
     .egress_last          (m_axis_tlast),
     .egress_user          (m_axis_tuser),
-    .egress_ready         (m_axis_tready && core_reset_n),
+    .egress_ready         (m_axis_tready && egress_reset_n),
     .accepted             (accepted),
     .accepted_kind        (accepted_kind),
     .accepted_slot        (accepted_slot),
@@ -336,7 +346,7 @@ module bzd_top
     .idle                 (merge_idle)
   );
 
-  assign m_axis_tvalid = egress_valid && core_reset_n;
+  assign m_axis_tvalid = egress_valid && egress_reset_n;
 
   bzd_crc_combine u_combine (
     .clk           (core_clk),

@@ -25,15 +25,17 @@ proc place_row {names edge from to} {
   if {$count == 0} {
     return
   }
+  # the pin's 0.4 um runs into the die, so that neighbours can sit on
+  # adjacent tracks
   if {$edge eq "south"} {
     set layer M7
-    set pitch 0.064
-    set offset 0.016
+    set size {0.032 0.4}
   } else {
     set layer M6
-    set pitch 0.064
-    set offset 0.016
+    set size {0.4 0.032}
   }
+  set pitch 0.064
+  set offset 0.016
   set tracks [expr {int(floor(($to - $from) / $pitch))}]
   set step [expr {$tracks / double($count)}]
   if {$step < 2} {
@@ -48,7 +50,7 @@ proc place_row {names edge from to} {
       south {set location [list $position 0]}
     }
     place_pin -pin_name [lindex $names $index] -layer $layer -location $location \
-      -pin_size {0.032 0.4} -force_to_die_boundary
+      -pin_size $size -force_to_die_boundary
   }
 }
 
