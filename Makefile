@@ -32,17 +32,17 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bzd_top/config.mk WORK_HOME=$(TO
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
 
-.PHONY: test lane top views signoff model cases clean
+.PHONY: test lane top views signoff bumps model cases clean
 .PHONY: ci-bench-lane ci-bench-top ci-lane-place ci-early ci-floorplan lane-views
 
 # continuous integration
 test: ci-bench-lane ci-bench-top ci-lane-place ci-early ci-floorplan
 
 ci-bench-lane:
-	$(SIGNOFF) signoff/bzd_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lane
+	$(SIGNOFF) signoff/bzd_lane.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_lane
 
 ci-bench-top:
-	$(SIGNOFF) signoff/bzd_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
+	$(SIGNOFF) signoff/bzd_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_top
 
 ci-lane-place:
 	$(ORFS_LANE) 3_3_place_gp
@@ -100,6 +100,12 @@ signoff: clean
 	$(SIGNOFF) signoff/bzd_top.toml || status=1; \
 	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(LANE_RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# feed points of the top's bumps for sign-off's drop analysis, from the top's floorplan
+bumps:
+	$(ORFS_TOP) $(TOP_RESULTS)/2_floorplan.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bumps \
+	  BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(CURDIR)/signoff/bzd_top_bumps.toml
 
 model:
 	$(PYTHON) model/check_model.py

@@ -292,9 +292,28 @@ The register-domain flops lead chain 15 and join its core part through a lockup 
 clock domain, and no chain ends on a synchronizer's first stage. Clock gates are the kit's ICG cells behind a wrapper,
 with their test enable on ``scan_en``.
 
+The flow swaps every flop without an asynchronous reset for the scan flop of the same drive and threshold after the
+floorplan, and stitches the chains once cells have a location. The kit's scan flop has only an inverted output, so each
+flop inverts the shifted data. In the lane the flops are cut into eight vertical strips of equal count, and each chain
+runs down the west half of its strip and back up the east half, so that both ends lie near the pins. At the top the RTL
+joins chain k of the top to chain k mod 8 of each lane in row k / 8, from west to east, and the flow stitches the top's
+own core flops behind the last lane, in 16 strips by x from east to west. Chain 15 starts with the register-domain
+flops, nearest first from its ``scan_in`` pin, and a ``DLLx1`` lockup latch on ``csr_clk`` hands their data to the
+first lane half a cycle late. The flops of the reset synchronizers have an asynchronous reset and no scan twin, so
+they stay out of the chains, and ``test_mode`` takes each reset around its synchronizer.
+
 Spare cells take 3 to 4% of cell area in the lane and in the top, in groups placed so that every row point lies within
 30 um of a group. Each group holds flops on the nearest clock leaf and in a scan chain, and a mix of inverters, NAND,
 NOR, AOI, OAI and XOR cells with tied inputs.
+
+The share is counted against the standard cells of the level, without taps, fill, decap and macros. The groups are
+placed after global placement by a greedy cover of the rows' free area with a reach of 24 um, which leaves 6 um of the
+30 um for legalization and the group's own size. A lane set holds two scan flops, two each of ``INVx4``, ``BUFx4``,
+``NAND2x2`` and ``NOR2x2``, one each of ``AOI22x1``, ``OAI22x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2`` and
+``NAND3x1``, and a tie cell, all LVT. The top's narrow margins need many small groups, so its set holds one of each
+kind. The sets are shared out evenly over the groups until the share reaches 3.6% at placement, which the tree and
+timing repair dilute to about 3.3%. The spare flops take the clock port's net, so the tree puts them on its nearest
+leaf, and the stitch puts them in a chain like any other flop. Their data input is tied low.
 
 Revision A1 changes V1 and the layers above only, with the clock tree frozen, for two changes. The merge holds each
 block's last data beat until its lane's completion record arrives and flags a CRC mismatch on that beat, instead of

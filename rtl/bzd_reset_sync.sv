@@ -8,7 +8,9 @@ module bzd_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
+  // kept apart from equal synchronizers, which synthesis would otherwise
+  // merge into one far from the pins that each copy serves
+  (* keep *) always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;

@@ -31,16 +31,11 @@ module bzd_top
 
   input  logic         scan_en,
   input  logic         test_mode,
-  // verilator lint_off UNUSEDSIGNAL
-  // the chains are stitched in the flow, so scan_in is read only there
   input  logic [15:0]  scan_in,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]  scan_out
 );
 
   localparam int COLUMNS = (LANES + 1) / 2;
-
-  assign scan_out = '0;
 
   // resets
   logic core_reset_n;
@@ -70,11 +65,12 @@ module bzd_top
     .rst_out_n (csr_reset_n)
   );
 
-  // one retiming flop for each lane column, beside the facing pair of lanes i and i + COLUMNS
+  // one retiming flop for each lane column, beside the facing pair of lanes i and i + COLUMNS, each kept apart
+  // since synthesis would merge the equal flops into one
   logic [COLUMNS-1:0] lane_reset_n;
 
-  always_ff @(posedge core_clk) begin
-    for (int column = 0; column < COLUMNS; column++) begin
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_lane_reset
+    (* keep *) always_ff @(posedge core_clk) begin
       lane_reset_n[column] <= core_reset_n;
     end
   end
@@ -251,12 +247,23 @@ module bzd_top
   logic [1:0]       lane_done_next [LANES];
   logic [23:0]      lane_done_bytes [LANES];
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    // verilator lint_off UNUSEDSIGNAL
-    // the lane chains are joined to the top chains in the flow
-    logic [7:0] lane_scan_out;
-    // verilator lint_on UNUSEDSIGNAL
+  // lane chains in series, each top chain through one chain of every lane in
+  // its row from west to east; the flow puts the top's own flops behind them
+  logic [7:0] lane_scan_in [LANES];
+  logic [7:0] lane_scan_out [LANES];
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_scan
+    if (lane % COLUMNS == 0) begin : g_row_start
+      assign lane_scan_in[lane] = scan_in[8 * (lane / COLUMNS) +: 8];
+    end else begin : g_row_next
+      assign lane_scan_in[lane] = lane_scan_out[lane - 1];
+    end
+  end
+
+  assign scan_out[7:0] = lane_scan_out[COLUMNS - 1];
+  assign scan_out[15:8] = lane_scan_out[LANES - 1];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     bzd_lane u_lane (
       .clk              (core_clk),
       .rst_n            (lane_reset_n[lane % COLUMNS]),
@@ -290,8 +297,8 @@ module bzd_top
       .ctl_clear        (clear),
       .scan_en          (scan_en),
       .test_mode        (test_mode),
-      .scan_in          (8'd0),
-      .scan_out         (lane_scan_out)
+      .scan_in          (lane_scan_in[lane]),
+      .scan_out         (lane_scan_out[lane])
     );
   end
 

@@ -1,4 +1,4 @@
-include = "signoff/bzd_top.limits.toml"
+include = ["signoff/bzd_top.limits.toml", "signoff/bzd_top_bumps.toml"]
 design = "designs/bzd_top.json"
 
 # the lane's views, which CI takes from the placed lane
@@ -47,7 +47,12 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+reason = "the RTL joins the lane chains, and the top's own flops and the lockup latch are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "the lockup latch between the register-domain flops and the core part of scan chain 15"
 
 # register port handshake
 [[crossing]]

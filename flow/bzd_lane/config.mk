@@ -59,7 +59,17 @@ export MAX_ROUTING_LAYER = M5
 # scan: swap after floorplan, stitch once cells have a location
 export SCAN_CHAINS = 8
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/global_place_post.tcl
+
+# spare groups within 24 um of every row point, which leaves 6 um of the
+# 30 um reach to legalization; 3.6% of the placed cells comes to about 3.3%
+# of the final ones after the tree and repair
+export SPARE_REACH = 24
+export SPARE_SHARE = 0.036
+export SPARE_SAMPLE = 2
+export SPARE_STRIDE = 3
+export SPARE_VT = L
+export SPARE_CLOCK_PORT = clk
 
 # the macros join register leaves after the tree, and timing is repaired
 # once the constraints are read against the built tree
@@ -67,9 +77,11 @@ export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(COMMON_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# gated branches hang off the clock gates, so the tree keeps their levels
-# alike to hold the skew between gated and free flops down
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# LVT buffers of x12 and up, and leaf clusters of at most 16 sinks within
+# 30 um, which gave the lowest insertion of the trees tried
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30
 
 # placement and repair
 export PLACE_DENSITY = 0.55

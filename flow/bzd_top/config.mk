@@ -58,5 +58,31 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
+# scan: swap after floorplan, stitch once cells have a location
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
+
+# reset synchronizers beside the ports that they gate
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_guides.tcl
+
+# spare groups in the spine, channels and margins; every sample point of the
+# rows is a candidate centre, since the margins are narrower than the grid
+export SPARE_REACH = 24
+export SPARE_SHARE = 0.036
+export SPARE_SAMPLE = 3
+export SPARE_STRIDE = 1
+export SPARE_VT = L
+export SPARE_CLOCK_PORT = core_clk
+# half the lane's set, since the narrow margins need many small groups
+export SPARE_KINDS = flop SDFHx1 inv INVx4 buf BUFx4 nand NAND2x2 nor NOR2x2 aoi AOI22x1 oai OAI22x1 xor XOR2x2 nand NAND3x1
+
 export PLACE_DENSITY = 0.60
+
+# the tree balances each lane clock pin by the lane's own insertion delay from
+# its view, and timing is repaired once the constraints are read against it
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100

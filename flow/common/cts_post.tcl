@@ -56,13 +56,4 @@ foreach entry $::macro_clock_pins {
   puts "cts: $inst_name/$pin_name on $best"
 }
 
-# port budgets count from the mean arrival of the built tree, so the
-# constraints are read again before timing repair
-set ::clock_tree_built 1
-source $::env(FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-check_placement -verbose
+source [file join [file dirname [file normalize [info script]]] cts_repair.tcl]

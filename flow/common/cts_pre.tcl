@@ -14,3 +14,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins held out of the tree"
+

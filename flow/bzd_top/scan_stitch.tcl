@@ -1,0 +1,133 @@
+# the RTL runs each top chain through one chain of every lane in its row; the
+# top's own core flops are stitched behind the last lane, in strips by x from
+# east to west, and chain 15 starts with the register-domain flops and a
+# lockup latch ahead of its first lane
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains 16
+set register_chain 15
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# the clock port behind buffers, inverters and clock gates
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# no chain may end on a synchronizer's first stage
+proc chain_end_allowed {inst} {
+  return [expr {![string match *stage1* [$inst getName]]}]
+}
+
+set core_flops {}
+set register_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [centre $inst] x y
+  switch $port {
+    core_clk {lappend core_flops [list $x $y $inst]}
+    csr_clk {lappend register_flops [list $x $y $inst]}
+    default {error "scan: [$inst getName] is clocked from '$port'"}
+  }
+}
+
+# register segment, nearest neighbour from the scan_in pin
+set port [$block findBTerm "scan_in\[$register_chain\]"]
+set port_net [$port getNet]
+set lane_inputs {}
+foreach iterm [$port_net getITerms] {
+  lappend lane_inputs $iterm
+}
+set box [$port getBBox]
+set x [expr {([$box xMin] + [$box xMax]) / 2}]
+set y [expr {([$box yMin] + [$box yMax]) / 2}]
+set previous $port_net
+set left $register_flops
+set last NULL
+while {[llength $left] > 0} {
+  set best 0
+  set best_distance 1e18
+  for {set index 0} {$index < [llength $left]} {incr index} {
+    lassign [lindex $left $index] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  lassign [lindex $left $best] x y last
+  set left [lreplace $left $best $best]
+  [$last findITerm SI] connect $previous
+  set previous [output_net $last QN]
+}
+
+# the latch is open while csr_clk is low, so the core flop after it sees the
+# register flop's data half a cycle late
+set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$register_chain"]
+[$latch findITerm D] connect $previous
+[$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+set lockup_net [odb::dbNet_create $block "scan_lockup_${register_chain}_q"]
+[$latch findITerm Q] connect $lockup_net
+$latch setLocation [lindex [centre $last] 0] [[$last getBBox] yMin]
+$latch setPlacementStatus PLACED
+foreach iterm $lane_inputs {
+  $iterm connect $lockup_net
+}
+puts "scan: chain $register_chain starts with [llength $register_flops] register flops and a lockup latch"
+
+# core segments behind the last lane of each chain
+set core_flops [lsort -integer -decreasing -index 0 $core_flops]
+set total [llength $core_flops]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last_index [expr {($chain + 1) * $total / $chains - 1}]
+  set strip [lrange $core_flops $first $last_index]
+  if {![chain_end_allowed [lindex $strip end 2]]} {
+    set strip [concat [lrange $strip 0 end-2] [list [lindex $strip end] [lindex $strip end-1]]]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set previous [$port getNet]
+  foreach entry $strip {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+  }
+  $port disconnect
+  $port connect $previous
+  puts "scan: chain $chain ends with [llength $strip] top flops"
+}

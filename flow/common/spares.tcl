@@ -1,0 +1,184 @@
+# spare groups are placed by a greedy cover of the free row area, so that
+# every row point lies within SPARE_REACH of a group centre, and the area
+# that SPARE_SHARE asks for is shared out evenly among the groups
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+set share $::env(SPARE_SHARE)
+set step [expr {round($::env(SPARE_SAMPLE) * $dbu)}]
+set vt $::env(SPARE_VT)
+
+# standard-cell area before the spares, taps left out
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set cell_area [expr {$cell_area / $dbu / $dbu}]
+
+# row points on a grid, and candidate centres on every stride-th one
+set stride $::env(SPARE_STRIDE)
+set points {}
+set candidates {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_index [expr {[$box yMax] / $step}]
+  set y [expr {$row_index * $step}]
+  if {$y < [$box yMin]} {
+    continue
+  }
+  for {set x [expr {([$box xMin] / $step + 1) * $step}]} {$x < [$box xMax]} {incr x $step} {
+    lappend points [list $x $y]
+    if {$row_index % $stride == 0 && ($x / $step) % $stride == 0} {
+      lappend candidates [list $x $y]
+    }
+  }
+}
+
+# greedy cover
+set uncovered $points
+set centres {}
+set reach2 [expr {double($reach) * $reach}]
+while {[llength $uncovered] > 0} {
+  set best {}
+  set best_count -1
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set count 0
+    foreach point $uncovered {
+      set dx [expr {[lindex $point 0] - $cx}]
+      set dy [expr {[lindex $point 1] - $cy}]
+      if {$dx * $dx + $dy * $dy <= $reach2} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $candidate
+      set best_count $count
+    }
+  }
+  if {$best_count <= 0} {
+    error "spares: [llength $uncovered] row points cannot be reached"
+  }
+  lappend centres $best
+  lassign $best cx cy
+  set left {}
+  foreach point $uncovered {
+    set dx [expr {[lindex $point 0] - $cx}]
+    set dy [expr {[lindex $point 1] - $cy}]
+    if {$dx * $dx + $dy * $dy > $reach2} {
+      lappend left $point
+    }
+  }
+  set uncovered $left
+}
+
+# the clock leaf and scan enable that the spare flops join: the clock port's
+# net past any port buffer, and the enable of the existing scan flops
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set clock_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+set enable_net NULL
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set enable_net [[$inst findITerm SE] getNet]
+    break
+  }
+}
+if {$enable_net eq "NULL"} {
+  error "spares: no scan flop to take the scan enable from"
+}
+
+# one set of each kind, repeated until the groups have their share of the
+# area; SPARE_KINDS can name a smaller set where groups must be many
+if {[info exists ::env(SPARE_KINDS)]} {
+  set kinds $::env(SPARE_KINDS)
+} else {
+  set kinds [list \
+    flop SDFHx1 flop SDFHx1 \
+    inv INVx4 inv INVx4 buf BUFx4 buf BUFx4 \
+    nand NAND2x2 nand NAND2x2 nor NOR2x2 nor NOR2x2 \
+    aoi AOI22x1 oai OAI22x1 aoi AOI21x1 oai OAI21x1 \
+    xor XOR2x2 nand NAND3x1]
+}
+set set_area 0
+foreach {kind cell} $kinds {
+  set master [$db findMaster ${cell}_ASAP7_75t_$vt]
+  set set_area [expr {$set_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_$vt]
+set target [expr {$share * $cell_area / (1.0 - $share)}]
+set total_sets [expr {max([llength $centres], round($target / $set_area))}]
+
+# cells of a group go in short rows around its centre, and detailed
+# placement makes them legal
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set group_width [expr {round(4.0 * $dbu)}]
+set spare_area 0
+set spare_cells 0
+set group 0
+foreach centre $centres {
+  lassign $centre cx cy
+  set sets_per_group [expr {($total_sets * ($group + 1)) / [llength $centres] - ($total_sets * $group) / [llength $centres]}]
+  set name [format "spare_g%02d" $group]
+  set rows [expr {int(ceil($sets_per_group * $set_area * $dbu * $dbu / $group_width / $row_height))}]
+  set x [expr {$cx - $group_width / 2}]
+  set y0 [expr {$cy - $rows * $row_height / 2}]
+  set y $y0
+  set index {}
+  for {set copy 0} {$copy < $sets_per_group} {incr copy} {
+    set tie [odb::dbInst_create $block $tie_master "${name}_tie$copy"]
+    set tie_net [odb::dbNet_create $block "${name}_low$copy"]
+    [$tie findITerm L] connect $tie_net
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+    set spare_area [expr {$spare_area + [[$tie getMaster] getWidth] * double($row_height)}]
+    incr spare_cells
+    set x [expr {$x + [[$tie getMaster] getWidth]}]
+    foreach {kind cell} $kinds {
+      set master [$db findMaster ${cell}_ASAP7_75t_$vt]
+      if {![dict exists $index $kind]} {
+        dict set index $kind 0
+      }
+      set inst [odb::dbInst_create $block $master "${name}_${kind}[dict get $index $kind]"]
+      dict incr index $kind
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        switch [[$iterm getMTerm] getName] {
+          CLK {$iterm connect $clock_net}
+          SE {$iterm connect $enable_net}
+          SI {}
+          default {$iterm connect $tie_net}
+        }
+      }
+      if {$kind ne "flop"} {
+        $inst setDoNotTouch 1
+      }
+      if {$x + [$master getWidth] > $cx + $group_width / 2} {
+        set x [expr {$cx - $group_width / 2}]
+        set y [expr {$y + $row_height}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [$master getWidth]}]
+      set spare_area [expr {$spare_area + [$master getWidth] * double($row_height)}]
+      incr spare_cells
+    }
+    $tie_net setDoNotTouch 1
+  }
+  incr group
+}
+set spare_area [expr {$spare_area / $dbu / $dbu}]
+puts [format "spares: %d groups, %d sets, %d cells, %.1f um2, %.2f%% of %.1f um2 of cells" \
+  $group $total_sets $spare_cells $spare_area [expr {100.0 * $spare_area / ($cell_area + $spare_area)}] \
+  [expr {$cell_area + $spare_area}]]
