@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bzd import hexfile, lane, top, writer
-from bzd.bits import BLOCK_MAGIC_BITS, STREAM_MAGIC_BITS, bits_to_bytes, field
+from bzd.bits import BLOCK_MAGIC_BITS, STREAM_MAGIC_BITS, bits_to_bytes, bytes_to_bits, field
 from bzd.crc import combine
 from bzd.text import text
 
@@ -549,8 +549,38 @@ def lane_lengths():
             good(block)
         blocks.append(block)
         expected.append(5 if start in (0, 21, 31) else 0)
-    results = lane_case("lane_lengths", [load(block, seq) for seq, block in enumerate(blocks)])
+    loads = [load(block, seq) for seq, block in enumerate(blocks)]
+    for _ in range(4):
+        loads.append(top_cut_load(rng, len(loads)))
+        expected.append(10)
+    results = lane_case("lane_lengths", loads)
     check([result.error for result in results] == expected, "lane_lengths codes are not the intended ones")
+
+
+# the load ends on the continue bit of a step down from 20. Its direction bit, past the end, would step up to 21,
+# but the load runs out before that length is checked, so the code is 10 and not 5
+def top_cut_load(rng, seq):
+    while True:
+        block = text_block(rng, rng.randint(60, 260))
+        table = rng.randrange(len(block.lengths))
+        lengths = block.lengths[table]
+        symbol = rng.randrange(1, len(lengths))
+        current = lengths[symbol - 1]
+        if current >= lane.MAX_CODE_LENGTH:
+            continue
+        lead = rng.randrange(current)
+        prefix = excursion("top", current, lead)
+        plain = block.bits()
+        block.delta_prefix = {(table, symbol): prefix}
+        bits = block.bits()
+        differ = next(index for index in range(len(plain)) if bits[index] != plain[index])
+        for at in range(max(0, differ - len(prefix)), differ + 1):
+            cut = at + 2 * lead + 2 * (lane.MAX_CODE_LENGTH - current + lead) + 1
+            if bits[at:at + len(prefix)] != prefix or cut % 64 > 40:
+                continue
+            if lane.decode(lane.Load(seq, bits[:cut])).error == 10 \
+                    and lane.decode(lane.Load(seq, bits[:cut] + "0")).error == 5:
+                return lane.Load(seq, bits[:cut])
 
 
 def runs_first_stage(rng, counts, groups):
@@ -570,6 +600,20 @@ def runs_first_stage(rng, counts, groups):
     return bytes(block)
 
 
+# the block ends in a run whose last group of bytes passes a full beat by one to three bytes, so the packer holds
+# them for a final beat of their own. phase sets the run's length modulo 4
+def spill_block(rng, spill, phase):
+    while True:
+        data = runs_first_stage(rng, [rng.randrange(256) for _ in range(rng.randint(2, 6))], 2)
+        count = (spill - len(lane.run_length_decode(data)) - 4) % 32 + 32
+        if count % 4 == phase:
+            break
+    value = rng.choice([value for value in range(256) if value != data[-1]])
+    block = writer.encode_first_stage(data + bytes([value]) * 4 + bytes([count]))
+    good(block)
+    return block
+
+
 def runs_block(rng, counts, groups=3):
     block = writer.encode_first_stage(runs_first_stage(rng, counts, groups))
     good(block)
@@ -587,6 +631,8 @@ def lane_runs():
     rng.shuffle(counts)
     for index in range(48):
         blocks.append(runs_block(rng, counts[index * len(counts) // 48:(index + 1) * len(counts) // 48]))
+    for ending in range(12):
+        blocks.append(spill_block(rng, 1 + ending % 3, ending // 3))
     results = lane_case("lane_runs", [load(block, seq) for seq, block in enumerate(blocks)])
     check(not any(result.error or result.crc_error for result in results), "lane_runs has a failure")
     check(len({len(result.output) % lane.BEAT_BYTES for result in results}) > 16, "lane_runs last beat sizes")
@@ -675,6 +721,27 @@ def top_caps():
     check(streams_of(groups) == [0, 3], "top_caps stream codes")
 
 
+# the last word holds a stream CRC field and zero padding up to its fifth byte, where the packet ends, as after a
+# real end-of-stream mark. The 28 bits up to that word's first bit are the end of the magic, and the bit before them
+# differs from it, so no magic is there
+def false_end_tail(rng):
+    head = small_block(rng)
+    tail = random_block(rng, 1200)
+    bits = writer.stream_bits([head, tail], end=False)
+    cut = len(bits) // 8 - 100
+    cut -= (cut - 5) % 8
+    window = list(bytes_to_bits(bits_to_bytes(bits)[:cut]))
+    start = 8 * (cut - 13)
+    for index in range(19, 48):
+        bit = STREAM_MAGIC_BITS[index]
+        window[start + 17 + index] = bit if index > 19 else "10"[int(bit)]
+    for index in range(97, 104):
+        window[start + index] = "0"
+    data = bits_to_bytes("".join(window))
+    check(len(data) % 8 == 5 and STREAM_MAGIC_BITS not in bytes_to_bits(data), "false end-of-stream tail")
+    return data
+
+
 def top_false_magic():
     rng = random.Random(204)
     packets = []
@@ -709,15 +776,19 @@ def top_false_magic():
     after = small_block(rng)
     packets.append(writer.stream_bytes([first, rejected, after], crc=combine([first.crc, after.crc])))
 
+    # a packet cut inside a block on a last word of five bytes, after the tail of an end-of-stream magic
+    packets.append(false_end_tail(rng))
+
     groups = top_case("top_false_magic", packets)
     results = blocks_of(groups)
-    check([result.error for result in results] == [0, 0, 0, 0, 0, 10, 12, 0, 0, 0, 11, 0, 10, 0, 0],
+    check([result.error for result in results][:15] == [0, 0, 0, 0, 0, 10, 12, 0, 0, 0, 11, 0, 10, 0, 0],
           "top_false_magic codes")
     check(results[8].next == 2, "second review block has no next-header error")
     check(results[13].next == 2 and results[13].output == first.data, "cut second review block is not delivered")
-    check(streams_of(groups) == [0, 3, 3, 0, 3, 3, 1, 3], "top_false_magic stream codes %s" % streams_of(groups))
-    last = groups[-1][3][0]
+    check(streams_of(groups) == [0, 3, 3, 0, 3, 3, 1, 3, 2], "top_false_magic stream codes %s" % streams_of(groups))
+    last = [group for group in groups if group[0] == "stream"][-2][3][0]
     check(last.data >> 64 & 0xFFFF == 2 and not last.user >> 18 & 1, "cut second review stream beat")
+    check(len(results) == 17 and results[15].error == 0, "false end-of-stream tail blocks")
 
 
 def top_window():
@@ -742,6 +813,100 @@ def top_multi():
     check(streams_of(groups) == [0] * 8 and not any(result.error for result in blocks_of(groups)), "top_multi")
 
 
+# one block of each kind for every lane, up to eight, each group in a packet of its own
+
+LANE_GROUP = 8
+
+
+class RawBlock:
+    def __init__(self, bits):
+        self.raw = bits
+        self.crc = 0
+
+    def bits(self):
+        return self.raw
+
+
+def all_values_block(rng, size, extra):
+    data = bytearray(rng.randrange(256) for _ in range(size))
+    for value in set(range(256)) - set(data):
+        data.insert(rng.randrange(len(data) + 1), value)
+    block = encoded(bytes(data))
+    base = len(block.bits())
+    for total in range(base + extra, base + extra + 16):
+        try:
+            block.pad_to(total)
+        except writer.WriterError:
+            continue
+        good(block)
+        return block
+    raise CaseError("cannot pad a %d-byte block" % size)
+
+
+def cut_block(rng):
+    bits = small_block(rng).bits()
+    return RawBlock(bits[:len(bits) * 3 // 5])
+
+
+def short_block(rng):
+    return text_block(rng, rng.randint(150, 400))
+
+
+def mismatch_block(rng):
+    block = short_block(rng)
+    block.crc ^= 1 << rng.randrange(32)
+    return block
+
+
+def rejected_block(rng, index):
+    block = short_block(rng)
+    if index % 3 != 1:
+        block.rand = 1
+    if index % 3 != 0:
+        block.orig = 3000
+    return block
+
+
+def top_lanes():
+    rng = random.Random(207)
+    packets = []
+    expected = []
+
+    # good blocks with every byte value in use, each led by about 200 redundant delta pairs
+    blocks = [all_values_block(rng, rng.randint(400, 600), 800) for _ in range(LANE_GROUP)]
+    packets.append(good(*blocks))
+    expected += [(0, 0)] * LANE_GROUP
+
+    # a randomised block is a boundary only as the first block of a stream
+    packets.append(b"".join(writer.stream_bytes([error_block(rng, 1)]) for _ in range(LANE_GROUP)))
+    expected += [(1, 0)] * LANE_GROUP
+
+    for code in range(2, 13):
+        if code == 10:
+            blocks = [cut_block(rng) for _ in range(LANE_GROUP)]
+        else:
+            blocks = [error_block(rng, code, index % 2) for index in range(LANE_GROUP)]
+        packets.append(writer.stream_bytes(blocks))
+        expected += [(code, 0)] * LANE_GROUP
+
+    packets.append(writer.stream_bytes([mismatch_block(rng) for _ in range(LANE_GROUP)]))
+    expected += [(0, 0)] * LANE_GROUP
+
+    # each block ends at a rejected header, whose bits up to the next block are discarded
+    blocks = []
+    for index in range(LANE_GROUP):
+        blocks += [short_block(rng), rejected_block(rng, index)]
+        expected.append((0, (1, 2, 3)[index % 3]))
+    packets.append(writer.stream_bytes(blocks))
+
+    groups = top_case("top_lanes", packets)
+    results = blocks_of(groups)
+    check([(result.error, result.next) for result in results] == expected, "top_lanes codes")
+    check([result.crc_error for result in results] == [False] * 13 * LANE_GROUP + [True] * LANE_GROUP
+          + [False] * LANE_GROUP, "top_lanes CRC mismatches")
+    check(min(result.in_use for result in results[:LANE_GROUP]) == 256, "top_lanes byte values in use")
+
+
 def main():
     if os.path.isdir(CASES):
         for name in os.listdir(CASES):
@@ -750,7 +915,8 @@ def main():
                 shutil.rmtree(path)
     os.makedirs(CASES, exist_ok=True)
     for build in (lane_workload, lane_errors, lane_caps, lane_marks, lane_expand, lane_minimum, lane_tables,
-                  lane_lengths, lane_runs, top_workload, top_errors, top_caps, top_false_magic, top_window, top_multi):
+                  lane_lengths, lane_runs, top_workload, top_errors, top_caps, top_false_magic, top_window, top_multi,
+                  top_lanes):
         build()
     total = sum(sizes(os.path.join(CASES, name)) for name in os.listdir(CASES)
                 if os.path.isdir(os.path.join(CASES, name)))

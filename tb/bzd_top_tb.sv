@@ -122,6 +122,7 @@ module bzd_top_tb;
   bit           enable_off;
   bit           enable_write_pending;
   int           ingress_stop_cycle;
+  int           ingress_limit;
 
   // egress ready
   int           egress_ready_pct;
@@ -144,6 +145,13 @@ module bzd_top_tb;
   int           seen_streams_bad;
   bit           seen_codes [16];
   bit           cleared_since_reset;
+
+  // block status beats of the current group of the lanes case
+  int           group_blocks;
+  int           group_format;
+  int           group_crc;
+  int           group_code;
+  bit           group_mixed;
 
   // register port
   bit           csr_lock;
@@ -356,6 +364,17 @@ module bzd_top_tb;
         if (m_axis_tuser[18]) begin
           seen_crc++;
         end
+        group_blocks++;
+        if (m_axis_tuser[19]) begin
+          if (group_format > 0 && group_code != int'(m_axis_tdata[67:64])) begin
+            group_mixed = 1;
+          end
+          group_code = int'(m_axis_tdata[67:64]);
+          group_format++;
+        end
+        if (m_axis_tuser[18]) begin
+          group_crc++;
+        end
         if (first_final_cycle < 0) begin
           first_final_cycle = cycle;
         end
@@ -460,7 +479,7 @@ module bzd_top_tb;
   endtask
 
   always @(negedge core_clk) begin
-    if (!ingress_run || ingress_index >= ingress_beats) begin
+    if (!ingress_run || ingress_index >= ingress_beats || ingress_index >= ingress_limit) begin
       drive_idle();
     end else if (s_axis_tvalid && !ingress_moved) begin
       drive_beat(ingress_index);
@@ -746,6 +765,7 @@ module bzd_top_tb;
     data_bytes = 0;
     first_ingress_cycle = -1;
     ingress_index = 0;
+    ingress_limit = INGRESS_DEPTH;
     ingress_moved = 0;
     last_activity = cycle;
     ingress_run = 1;
@@ -1184,6 +1204,124 @@ module bzd_top_tb;
                    outcome[0], outcome[1], outcome[2]));
   endtask
 
+  // lanes case, a group of blocks to each packet
+  function automatic int packet_end(input int start);
+    for (int i = start; i < ingress_beats; i++) begin
+      if (ingress_file[i][72]) begin
+        return i + 1;
+      end
+    end
+    return ingress_beats;
+  endfunction
+
+  task automatic wait_lanes_busy();
+    logic [31:0] value;
+    int reads;
+    value = '0;
+    reads = 0;
+    while (value[15:8] != 8'((1 << lanes) - 1) && reads < 200) begin
+      csr_read(ADDR_STATUS, value);
+      reads++;
+    end
+    if (value[15:8] != 8'((1 << lanes) - 1)) begin
+      fail($sformatf("every lane was never seen busy, status %h", value));
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] value;
+    bit idle_before;
+    idle_before = 0;
+    value = '0;
+    while (ingress_index < ingress_limit) begin
+      @(negedge core_clk);
+    end
+    while (!(idle_before && value[0])) begin
+      idle_before = value[0];
+      csr_read(ADDR_STATUS, value);
+    end
+  endtask
+
+  // the first blocks of a group go to distinct lanes, since the dispatcher takes free lanes in rotation
+  task automatic check_lane_group(input int group);
+    logic [31:0] value;
+    int total;
+    total = 0;
+    for (int i = 0; i < lanes; i++) begin
+      csr_read(ADDR_LANE + 8'(4 * i), value);
+      total += int'(value[15:8]);
+      if (value[31:16] !== 16'd0 || value[3] !== 1'b0 || value[0] !== 1'b0) begin
+        fail($sformatf("group %0d: lane %0d status %h has busy or reserved bits set", group, i, value));
+      end
+      if (group_blocks >= lanes && value[15:8] == 8'd0) begin
+        fail($sformatf("group %0d: lane %0d took none of its %0d blocks", group, i, group_blocks));
+      end
+      if (value[15:8] != 8'd0 && group_format == group_blocks && !group_mixed
+          && (value[1] !== 1'b1 || value[7:4] !== 4'(group_code))) begin
+        fail($sformatf("group %0d: lane %0d status %h, every block had format error %0d", group, i, value,
+                       group_code));
+      end
+      if (group_format == 0 && value[1] !== 1'b0) begin
+        fail($sformatf("group %0d: lane %0d status %h flags a format error that no block had", group, i, value));
+      end
+      if (value[15:8] != 8'd0 && group_crc == group_blocks && value[2] !== 1'b1) begin
+        fail($sformatf("group %0d: lane %0d status %h, every block had a CRC mismatch", group, i, value));
+      end
+      if (group_crc == 0 && value[2] !== 1'b0) begin
+        fail($sformatf("group %0d: lane %0d status %h flags a CRC mismatch that no block had", group, i, value));
+      end
+    end
+    if (total % 256 != group_blocks % 256) begin
+      fail($sformatf("group %0d: lane block counts add up to %0d, expected %0d", group, total, group_blocks));
+    end
+  endtask
+
+  task automatic test_lanes();
+    int first_beat;
+    int group;
+    int group_start;
+
+    // the case numbers its blocks from 0, as the core does after a reset
+    pulse_reset(1, 0);
+
+    // a core reset while every lane holds a block
+    enable_ingress();
+    start_traffic("top_lanes");
+    ingress_limit = packet_end(0);
+    wait_lanes_busy();
+    note($sformatf("core reset at cycle %0d with every lane busy", cycle));
+    pulse_reset(1, 0);
+    check_cleared("after the core reset with every lane busy");
+
+    start_traffic("top_lanes");
+    first_beat = 0;
+    group = 0;
+    while (first_beat < ingress_beats) begin
+      csr_write_register(ADDR_CTRL, 32'd3);
+      group_start = cycle;
+      group_blocks = 0;
+      group_format = 0;
+      group_crc = 0;
+      group_code = 0;
+      group_mixed = 0;
+      ingress_limit = packet_end(first_beat);
+      wait_idle();
+      note($sformatf("group %0d: %0d blocks in %0d cycles", group, group_blocks, cycle - group_start));
+      check_lane_group(group);
+      if (failures > 0) begin
+        finish_run();
+      end
+      first_beat = ingress_limit;
+      group++;
+    end
+    wait_traffic();
+    if (egress_matched != egress_beats) begin
+      fail($sformatf("top_lanes: %0d of %0d egress beats arrived", egress_matched, egress_beats));
+    end
+    note($sformatf("%0d groups of the lanes case", group));
+    check_registers("after the lanes case");
+  endtask
+
   task automatic test_reset(input bit core, input bit csr);
     int sweep_start;
     sweep_start = cycle;
@@ -1197,8 +1335,14 @@ module bzd_top_tb;
     reset_guard = 2;
     ingress_run = 0;
     ingress_index = 0;
+    ingress_limit = INGRESS_DEPTH;
     ingress_moved = 0;
     ingress_gap_pct = 0;
+    group_blocks = 0;
+    group_format = 0;
+    group_crc = 0;
+    group_code = 0;
+    group_mixed = 0;
     ingress_beats = 0;
     egress_beats = 0;
     egress_matched = 0;
@@ -1285,7 +1429,11 @@ module bzd_top_tb;
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
-      "errors", "caps", "false_magic": test_traffic(0);
+      "errors": begin
+        test_traffic(0);
+        test_lanes();
+      end
+      "caps", "false_magic": test_traffic(0);
       "window": test_traffic(1);
       "multi": test_traffic(0);
       "csr": test_csr();
