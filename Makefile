@@ -33,10 +33,10 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
 
 .PHONY: test lane top views signoff bumps model cases clean
-.PHONY: ci-bench-lane ci-bench-top ci-lane-place ci-early ci-floorplan lane-views
+.PHONY: ci-bench-lane ci-bench-top ci-four-state ci-lane-place ci-early ci-floorplan lane-views scan-shift four-state
 
 # continuous integration
-test: ci-bench-lane ci-bench-top ci-lane-place ci-early ci-floorplan
+test: ci-bench-lane ci-bench-top ci-four-state ci-lane-place ci-early ci-floorplan
 
 ci-bench-lane:
 	$(SIGNOFF) signoff/bzd_lane.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_lane
@@ -106,6 +106,22 @@ bumps:
 	$(ORFS_TOP) $(TOP_RESULTS)/2_floorplan.odb
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bumps \
 	  BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(CURDIR)/signoff/bzd_top_bumps.toml
+
+# the project's own simulations: the scan shift through every chain of the final netlists, and the four-state reset
+# check, whose RTL runs (with a deliberately broken run each) join CI
+scan-shift:
+	$(PYTHON) tests/scan_shift/scan_shift.py --top bzd_lane
+	$(PYTHON) tests/scan_shift/scan_shift.py --top bzd_lane --negative
+	$(PYTHON) tests/scan_shift/scan_shift.py --top bzd_top
+
+ci-four-state:
+	$(PYTHON) tests/four_state/four_state.py --top bzd_lane --view rtl
+	$(PYTHON) tests/four_state/four_state.py --top bzd_top --view rtl
+	$(PYTHON) tests/four_state/four_state.py --top bzd_lane --view rtl --negative
+	$(PYTHON) tests/four_state/four_state.py --top bzd_top --view rtl --negative
+
+four-state: ci-four-state
+	$(PYTHON) tests/four_state/four_state.py --top bzd_lane --view netlist
 
 model:
 	$(PYTHON) model/check_model.py

@@ -51,3 +51,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "constant_output"
+names = ["stat_[3]"]
+reason = "reserved status bit, tied low until the metal-only revision drives it from spare cells"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset arrives retimed and synchronous from the top and its clock gates take scan_en, so test mode has no use inside the lane; the port keeps the partition's test interface whole"

@@ -86,3 +86,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# The spine overflows at global routing, which does not clear in 30 rounds.
+# Until the floorplan gives the lane buses room, global routing stops after
+# 5 rounds with the overflow left in, the clock nets lose their double
+# spacing, the post-route repair is skipped, and
+# detailed routing stops after 8 iterations, so that the remaining
+# violations are seen at sign-off.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 8

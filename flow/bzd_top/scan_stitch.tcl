@@ -46,6 +46,27 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# the flow's port buffers stay at the ports, so chains join behind them
+proc past_input_buffer {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc output_buffer {port} {
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "scan: [$port getName] has no output buffer"
+}
+
 # no chain may end on a synchronizer's first stage
 proc chain_end_allowed {inst} {
   return [expr {![string match *stage1* [$inst getName]]}]
@@ -68,7 +89,7 @@ foreach inst [$block getInsts] {
 
 # register segment, nearest neighbour from the scan_in pin
 set port [$block findBTerm "scan_in\[$register_chain\]"]
-set port_net [$port getNet]
+set port_net [past_input_buffer [$port getNet]]
 set lane_inputs {}
 foreach iterm [$port_net getITerms] {
   lappend lane_inputs $iterm
@@ -120,14 +141,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {![chain_end_allowed [lindex $strip end 2]]} {
     set strip [concat [lrange $strip 0 end-2] [list [lindex $strip end] [lindex $strip end-1]]]
   }
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set previous [$port getNet]
+  set buffer [output_buffer [$block findBTerm "scan_out\[$chain\]"]]
+  set previous [[$buffer findITerm A] getNet]
   foreach entry $strip {
     set inst [lindex $entry 2]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst QN]
   }
-  $port disconnect
-  $port connect $previous
+  [$buffer findITerm A] connect $previous
   puts "scan: chain $chain ends with [llength $strip] top flops"
 }

@@ -90,10 +90,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set old_net [[$driver findITerm A] getNet]
     [$driver findITerm A] connect $previous
   } else {
+    # the port had a constant behind it and so no buffer, which it gets here
     set old_net $port_net
+    set last_flop [lindex [concat $down $up] end 2]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
     set port [$block findBTerm "scan_out\[$chain\]"]
     $port disconnect
-    $port connect $previous
+    set buffered_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm Y] connect $buffered_net
+    $port connect $buffered_net
+    set box [$last_flop getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
   }
   remove_idle_constant $old_net
   puts "scan: chain $chain has [expr {$last - $first + 1}] flops"

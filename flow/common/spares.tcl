@@ -182,3 +182,21 @@ set spare_area [expr {$spare_area / $dbu / $dbu}]
 puts [format "spares: %d groups, %d sets, %d cells, %.1f um2, %.2f%% of %.1f um2 of cells" \
   $group $total_sets $spare_cells $spare_area [expr {100.0 * $spare_area / ($cell_area + $spare_area)}] \
   [expr {$cell_area + $spare_area}]]
+
+# the new cells' supply pins
+set power_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    switch [$iterm getSigType] {
+      POWER {$iterm connect $power_net}
+      GROUND {$iterm connect $ground_net}
+    }
+  }
+  $inst setDoNotTouch $held
+}
