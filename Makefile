@@ -33,7 +33,7 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
 
 .PHONY: test lane top views signoff bumps model cases clean
-.PHONY: ci-bench-lane ci-bench-top ci-four-state ci-lane-place ci-early ci-floorplan lane-views scan-shift four-state
+.PHONY: ci-bench-lane ci-bench-top ci-four-state ci-lane-place ci-early ci-floorplan lane-views scan-shift four-state layout-checks
 
 # continuous integration
 test: ci-bench-lane ci-bench-top ci-four-state ci-lane-place ci-early ci-floorplan
@@ -99,6 +99,9 @@ signoff: clean
 	$(SIGNOFF) signoff/bzd_lane.toml || status=1; \
 	$(SIGNOFF) signoff/bzd_top.toml || status=1; \
 	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(LANE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) layout-checks || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
 	exit $$status
 
 # feed points of the top's bumps for sign-off's drop analysis, from the top's floorplan
@@ -122,6 +125,29 @@ ci-four-state:
 
 four-state: ci-four-state
 	$(PYTHON) tests/four_state/four_state.py --top bzd_lane --view netlist
+
+# the project's own layout measurements on the final databases, and flat across the hierarchy from each level's
+# sign-off netlist and parasitics; check_negative.sh shows each of them failing on a bad input
+LANE_FINAL := $(LANE_RESULTS)/6_final.odb
+TOP_FINAL := $(TOP_RESULTS)/6_final.odb
+FLAT_NETLISTS = CHECK_LANE_NETLIST=$(SIGNOFF_OUT)/bzd_lane/layout/final.v CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/bzd_top/layout/final.v
+
+layout-checks:
+	status=0; \
+	for database in $(LANE_FINAL) $(TOP_FINAL); do for check in check_slvt check_area check_spares; do \
+	  CHECK_ODB=$$database openroad -exit -no_init scripts/$$check.tcl || status=1; done; done; \
+	for corner in SS FF; do \
+	  spef="CHECK_LANE_SPEF=$(SIGNOFF_OUT)/bzd_lane/parasitics/$$corner.spef CHECK_TOP_SPEF=$(SIGNOFF_OUT)/bzd_top/parasitics/$$corner.spef"; \
+	  for scope in top lane; do \
+	    env $(FLAT_NETLISTS) $$spef CHECK_CORNER=$$corner CHECK_SCOPE=$$scope sta -exit -no_init scripts/clock_tree.tcl || status=1; \
+	  done; \
+	  for mode in func shift; do \
+	    env $(FLAT_NETLISTS) $$spef CHECK_CORNER=$$corner CHECK_SCOPE=top CHECK_MODE=$$mode \
+	      sta -exit -no_init scripts/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	scripts/check_negative.sh || status=1; \
+	exit $$status
 
 model:
 	$(PYTHON) model/check_model.py

@@ -1,0 +1,240 @@
+#!/bin/bash
+# every layout check must fail on a bad copy of its input; the inputs default to the final databases and the
+# sign-off runs' netlists and slow-corner parasitics
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+scripts=$root/scripts
+lane_odb=${LANE_ODB:-$root/build/bzd_lane/results/asap7/bzd_lane/base/6_final.odb}
+top_odb=${TOP_ODB:-$root/build/bzd_top/results/asap7/bzd_top/base/6_final.odb}
+lane_run=${LANE_SIGNOFF:-$root/build/signoff/bzd_lane}
+top_run=${TOP_SIGNOFF:-$root/build/signoff/bzd_top}
+lane_netlist=${LANE_NETLIST:-$lane_run/layout/final.v}
+top_netlist=${TOP_NETLIST:-$top_run/layout/final.v}
+lane_spef=${LANE_SPEF:-$lane_run/parasitics/SS.spef}
+top_spef=${TOP_SPEF:-$top_run/parasitics/SS.spef}
+work=${NEGATIVE_WORK:-$root/build/check_negative}
+mkdir -p "$work"
+status=0
+
+# run NAME FIGURES... -- COMMAND: the command must exit non-zero with a FAIL line for each figure
+run() {
+  local name=$1
+  shift
+  local figures=()
+  while [ "$1" != "--" ]; do
+    figures+=("$1")
+    shift
+  done
+  shift
+  "$@" > "$work/$name.log" 2>&1
+  local code=$?
+  local missing=()
+  for figure in "${figures[@]}"; do
+    grep -q "^FAIL $figure" "$work/$name.log" || missing+=("$figure")
+  done
+  if [ $code -ne 0 ] && [ ${#missing[@]} -eq 0 ]; then
+    echo "failed as expected: $name (${figures[*]})"
+  else
+    echo "NOT FAILED AS EXPECTED: $name, exit $code, no FAIL line for ${missing[*]:-none}; see $work/$name.log"
+    status=1
+  fi
+}
+
+# edit IN OUT SCRIPT: write a bad copy of a database with a short odb script
+edit() {
+  rm -f "$2"
+  if IN=$1 OUT=$2 openroad -exit -no_init "$3" > "$2.log" 2>&1 && [ -f "$2" ]; then
+    return 0
+  fi
+  echo "NOT FAILED AS EXPECTED: cannot write $2 from $1; see $2.log"
+  status=1
+  return 1
+}
+
+# scale IN OUT: every resistance and capacitance of a SPEF ten times larger
+scale() {
+  python3 - "$1" "$2" <<'EOF' && return 0
+import sys
+
+section = ""
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
+    for line in source:
+        fields = line.split()
+        if fields and fields[0].startswith("*"):
+            section = fields[0]
+            if section == "*D_NET":
+                fields[-1] = "%g" % (10.0 * float(fields[-1]))
+                line = " ".join(fields) + "\n"
+        elif fields and section in ("*CAP", "*RES"):
+            fields[-1] = "%g" % (10.0 * float(fields[-1]))
+            line = " ".join(fields) + "\n"
+        target.write(line)
+EOF
+  echo "NOT FAILED AS EXPECTED: cannot scale $1"
+  status=1
+  return 1
+}
+
+# every cell on its SLVT twin
+cat > "$work/slvt.tcl" <<'EOF'
+read_db $::env(IN)
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  if {[regsub {_(L|R)$} [$master getName] _SL twin] && [$db findMaster $twin] ne "NULL"} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $twin]
+  }
+}
+write_db $::env(OUT)
+EOF
+edit "$lane_odb" "$work/lane_slvt.odb" "$work/slvt.tcl" &&
+  run slvt_lane slvt_share -- env CHECK_ODB="$work/lane_slvt.odb" openroad -exit -no_init "$scripts/check_slvt.tcl"
+run slvt_missing slvt_share -- env CHECK_ODB="$work/missing.odb" openroad -exit -no_init "$scripts/check_slvt.tcl"
+
+# one memory macro removed
+cat > "$work/macro.tcl" <<'EOF'
+read_db $::env(IN)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbInst_destroy $inst
+    break
+  }
+}
+write_db $::env(OUT)
+EOF
+edit "$lane_odb" "$work/lane_macro.odb" "$work/macro.tcl" &&
+  run area_lane utilization -- env CHECK_ODB="$work/lane_macro.odb" openroad -exit -no_init "$scripts/check_area.tcl"
+
+# westmost lane 3 um further west
+cat > "$work/channel.tcl" <<'EOF'
+read_db $::env(IN)
+set west ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "bzd_lane" && ($west eq "" || [[$inst getBBox] xMin] < [[$west getBBox] xMin])} {
+    set west $inst
+  }
+}
+lassign [$west getLocation] x y
+$west setPlacementStatus PLACED
+$west setLocation [expr {$x - 3 * [[ord::get_db_block] getDbUnitsPerMicron]}] $y
+$west setPlacementStatus FIRM
+write_db $::env(OUT)
+EOF
+edit "$top_odb" "$work/top_channel.odb" "$work/channel.tcl" &&
+  run area_top channel_width -- env CHECK_ODB="$work/top_channel.odb" openroad -exit -no_init "$scripts/check_area.tcl"
+
+# One edit for each spare figure. The first group loses its flops by renaming, a flop of the second gets a clock net
+# of its own, a flop and a gate of the third lose an input, every spare moves to the core's southwest corner, and
+# gates are removed until the spares hold 2.5% of the cell area.
+cat > "$work/spares.tcl" <<'EOF'
+read_db $::env(IN)
+set block [ord::get_db_block]
+set cell_area 0.0
+set spare_area 0.0
+set groups {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {spare_([A-Za-z0-9]+)_[A-Za-z]+[0-9]+$} [$inst getName] -> group]} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend groups $group $inst
+  }
+}
+proc flops {members} {
+  set found {}
+  foreach inst $members {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc gates {members} {
+  set found {}
+  foreach inst $members {
+    if {![regexp {^(SDF|DFF|TIE)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set names [dict keys $groups]
+if {[llength $names] >= 3} {
+  foreach inst [flops [dict get $groups [lindex $names 0]]] {
+    set spare_area [expr {$spare_area - double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    $inst rename "negative_[$inst getName]"
+  }
+  set flop [lindex [flops [dict get $groups [lindex $names 1]]] 0]
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect [odb::dbNet_create $block negative_clock]
+  set members [dict get $groups [lindex $names 2]]
+  [[lindex [flops $members] 0] findITerm SI] disconnect
+  set gate [lindex [gates $members] 0]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      break
+    }
+  }
+}
+set core [$block getCoreArea]
+dict for {group members} $groups {
+  foreach inst $members {
+    if {![string match negative_* [$inst getName]]} {
+      $inst setLocation [$core xMin] [$core yMin]
+    }
+  }
+}
+dict for {group members} $groups {
+  foreach inst [lrange [gates $members] 1 end] {
+    if {$spare_area <= 0.025 * $cell_area} {
+      break
+    }
+    set spare_area [expr {$spare_area - double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    odb::dbInst_destroy $inst
+  }
+}
+write_db $::env(OUT)
+EOF
+for level in lane top; do
+  if [ $level = lane ]; then database=$lane_odb; else database=$top_odb; fi
+  edit "$database" "$work/${level}_spares.odb" "$work/spares.tcl" &&
+    run spares_$level spare_share spare_reach spare_group_flops spare_clock spare_scan spare_ties -- \
+      env CHECK_ODB="$work/${level}_spares.odb" openroad -exit -no_init "$scripts/check_spares.tcl"
+done
+
+# flat checks on parasitics ten times too large, and on a missing file
+flat=(CHECK_CORNER=slow "CHECK_LANE_NETLIST=$lane_netlist" "CHECK_TOP_NETLIST=$top_netlist")
+scale "$lane_spef" "$work/lane_scaled.spef" &&
+  run clock_lane clock_insertion -- env "${flat[@]}" CHECK_SCOPE=lane CHECK_LANE_SPEF="$work/lane_scaled.spef" \
+    sta -exit -no_init "$scripts/clock_tree.tcl"
+if scale "$top_spef" "$work/top_scaled.spef"; then
+  run clock_top clock_insertion -- env "${flat[@]}" CHECK_SCOPE=top CHECK_LANE_SPEF="$lane_spef" \
+    CHECK_TOP_SPEF="$work/top_scaled.spef" sta -exit -no_init "$scripts/clock_tree.tcl"
+  run timing_top setup_slack -- env "${flat[@]}" CHECK_SCOPE=top CHECK_MODE=func CHECK_LANE_SPEF="$lane_spef" \
+    CHECK_TOP_SPEF="$work/top_scaled.spef" sta -exit -no_init "$scripts/flat_timing.tcl"
+fi
+run clock_missing "clock tree not measured" -- env "${flat[@]}" CHECK_SCOPE=top CHECK_LANE_SPEF="$lane_spef" \
+  CHECK_TOP_SPEF="$work/missing.spef" sta -exit -no_init "$scripts/clock_tree.tcl"
+run timing_missing "flat timing not measured" -- env "${flat[@]}" CHECK_SCOPE=top CHECK_MODE=func \
+  CHECK_LANE_SPEF="$work/missing.spef" CHECK_TOP_SPEF="$top_spef" sta -exit -no_init "$scripts/flat_timing.tcl"
+
+if [ $status -ne 0 ]; then
+  echo "check_negative: a check passed or failed for another reason on a bad input"
+  exit 1
+fi
+echo "check_negative: every check failed on its bad input"
