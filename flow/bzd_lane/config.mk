@@ -74,6 +74,7 @@ export SPARE_CLOCK_PORT = clk
 # the macros join register leaves after the tree, and timing is repaired
 # once the constraints are read against the built tree
 export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
+export CTS_HOLD_MACROS = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -81,7 +81,9 @@ export PLACE_DENSITY = 0.60
 # the tree balances each lane clock pin by the lane's own insertion delay from
 # its view, and timing is repaired once the constraints are read against it
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
-export POST_CTS_TCL = $(COMMON_FLOW)/cts_repair.tcl
+export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
+export CTS_HOLD_MACROS = 0
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
@@ -91,9 +93,12 @@ export TNS_END_PERCENT = 100
 # Until the floorplan gives the lane buses room, global routing stops after
 # 5 rounds with the overflow left in, the clock nets lose their double
 # spacing, the post-route repair is skipped, and
-# detailed routing stops after 8 iterations, so that the remaining
+# detailed routing stops after 4 iterations, so that the remaining
 # violations are seen at sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 8
+# the kit has no antenna rules, and the repair step drops the congested
+# routing that the parasitics estimate after it needs
+export SKIP_ANTENNA_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 4

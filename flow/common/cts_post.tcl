@@ -29,6 +29,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
   if {![dict exists $ungated_nets [$net getName]]} {
     dict set ungated_nets [$net getName] [ungated $net]
   }
@@ -37,7 +40,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each macro clock pin joins the leaf of the flop nearest to the pin
+# each held pin joins the leaf of the flop nearest to it
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
   set inst [$block findInst $inst_name]
