@@ -102,3 +102,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # routing that the parasitics estimate after it needs
 export SKIP_ANTENNA_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 4
+
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route_pre.tcl
