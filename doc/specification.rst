@@ -224,6 +224,14 @@ total, against a limit of 595 ps              550 ps
 This holds only with LVT clock buffers, so LVT is the first threshold that the flow names. Skew across all lanes must
 stay within 100 ps. Both figures are measured flat.
 
+The lane's tree is built by the tree builder on x12f, x16f and x24 LVT buffers, with leaf clusters of at most 16 sinks
+within 30 um. The memories' clock pins and the spare flops leave the clock net before the tree is built and join the
+register leaf nearest to them afterwards, because the tree builder would give the memories a tree of their own that
+arrives well before the flops, and the spares leaves of their own. The top's trunk as planned above is not built yet.
+The tree builder builds the top's whole tree from the clock pin and takes each lane clock pin as a sink with the lane's
+insertion delay from its timing view. The tree-building trials, a trunk of x24 buffers among them, and their figures
+are in the run records.
+
 Port budgets count from the mean clock arrival at the registers of the level, as the sign-off command measures them,
 and the registers on port paths must lie near that mean. With top and lane flops balanced at about 550 ps, the egress
 output flops launch near the mean arrival and have the full 1,176 - 590 - 35 = 551 ps for clock-to-output, the port

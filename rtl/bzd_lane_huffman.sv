@@ -75,12 +75,11 @@ module bzd_lane_huffman (
   logic [4:0]  setup_fetch;
   logic [8:0]  setup_fetched;
   logic [7:0]  setup_address;
-  logic [2:0]  setup_table;
 
   logic [8:0]  current_eob_rank;
   logic [8:0]  next_eob_rank;
-  logic [7:0]  current_base;
-  logic [7:0]  next_base;
+  logic [4:0]  current_base;
+  logic [4:0]  next_base;
   logic [4:0]  next_eob_length;
   logic              current_clk;
   logic [20:1][8:0]  current_delta;
@@ -101,7 +100,7 @@ module bzd_lane_huffman (
   logic [8:0]  check_rank;
   logic        check_over;
   logic [15:0] check_position;
-  logic [7:0]  check_base;
+  logic [4:0]  check_base;
   logic        check_eob;
   logic        check_at_end;
   logic [3:0]  check_at_mark;
@@ -114,7 +113,7 @@ module bzd_lane_huffman (
   logic        lookup_valid;
   logic [5:0]  lookup_word;
   logic [2:0]  lookup_slot;
-  logic [7:0]  lookup_base;
+  logic [4:0]  lookup_base;
   logic        lookup_eob;
 
   logic        pick_valid;
@@ -185,7 +184,7 @@ module bzd_lane_huffman (
   end
 
   assign setup_read = (setup_state == SETUP_READ) && !lookup_valid && table_read_ready && (setup_issue != 2'd3);
-  assign setup_address = {setup_table, 5'd0} + {2'd0, setup_table, 3'd0} + {6'd0, setup_issue};
+  assign setup_address = {next_base, 3'd0} + {6'd0, setup_issue};
   assign setup_fetch = (setup_state == SETUP_COMPUTE) ? setup_step + 5'd1 : 5'd1;
   assign setup_fetched = 9'(next_limit_wide[setup_fetch]);
   assign setup_limit = {setup_accumulate, 1'b0} + {12'd0, setup_count};
@@ -233,8 +232,7 @@ module bzd_lane_huffman (
       if (setup_launch) begin
         setup_state <= SETUP_READ;
         setup_issue <= '0;
-        setup_table <= setup_select;
-        next_base <= {setup_select, 5'd0} + {2'd0, setup_select, 3'd0} + 8'd3;
+        next_base <= {setup_select, 2'd0} + {2'd0, setup_select};
       end
     end
   end
@@ -427,7 +425,7 @@ module bzd_lane_huffman (
 
   // symbol lookup
   assign table_read_enable = lookup_valid || setup_read;
-  assign table_read_address = lookup_valid ? (lookup_base + {2'd0, lookup_word}) : setup_address;
+  assign table_read_address = lookup_valid ? ({lookup_base, 3'd3} + {2'd0, lookup_word}) : setup_address;
 
   // symbol queue
   assign fifo_push = pick_valid;

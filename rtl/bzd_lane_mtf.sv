@@ -40,11 +40,15 @@ module bzd_lane_mtf (
     FINISH
   } kind_t;
 
+  // both kept in binary, since synthesis would recode them one-hot under the
+  // same names and the comparison with the RTL pairs registers by name
+  (* fsm_encoding = "none" *)
   state_t state;
   state_t state_next;
 
   logic        accept;
   logic        step_valid;
+  (* fsm_encoding = "none" *)
   kind_t       step_kind;
   logic        step_run;
   logic        step_move;

@@ -73,7 +73,6 @@ module bzd_lane_tables (
   logic [2:0]        scatter_slot;
   logic              sort_last;
   logic              scatter_last;
-  logic              scatter_parity;
   logic [2:0]        scatter_table;
   logic              scatter_done;
 
@@ -244,7 +243,6 @@ module bzd_lane_tables (
         scatter_last <= sort_last;
         scatter_rank <= rank[sort_length];
         scatter_symbol <= sort_symbol;
-        scatter_parity <= sort_table[0];
         scatter_table <= sort_table;
       end
     end
@@ -297,7 +295,7 @@ module bzd_lane_tables (
       fcnt_wdata = {4'd0, length_write_data};
       fcnt_wmask = {4'd0, 60'hfffffffffffffff};
     end else begin
-      fcnt_waddr = SCRATCH + (scatter_parity ? 7'd37 : 7'd0) + {1'b0, scatter_word};
+      fcnt_waddr = SCRATCH + (scatter_table[0] ? 7'd37 : 7'd0) + {1'b0, scatter_word};
       fcnt_wdata = {55'd0, scatter_symbol} << (9 * scatter_slot);
       fcnt_wmask = {55'd0, 9'h1ff} << (9 * scatter_slot);
     end
