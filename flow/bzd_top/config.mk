@@ -23,7 +23,9 @@ LANE_FAST_LIB ?= $(LANE_VIEWS)/bzd_lane_fast.lib
 RAM_LIBS = $(foreach ram,fakeram7_256x32 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 export ADDITIONAL_LEFS = $(LANE_LEF)
 export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(RAM_LIBS)
-export GDS_ALLOW_EMPTY = fake.* bzd_lane
+LANE_GDS ?= $(PROJECT_ROOT)/build/bzd_lane/results/asap7/bzd_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis at the slow corner, LVT first
 export CORNER = WC
