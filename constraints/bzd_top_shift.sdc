@@ -48,8 +48,5 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clo
 # no fixed phase, as above
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks core_clk]
 
-# Each reset port also feeds the other domain's synchronizer, so both resets stay asynchronous inputs in shift and
-# keep the crossing bound, which also covers their paths around the bypassed synchronizers.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n csr_rst_n}]
-# an asynchronous input has no hold relation to either clock
-set_false_path -hold -from [get_ports {core_rst_n csr_rst_n}]
+# the tester holds both resets inactive while the chains shift
+set_case_analysis 1 [get_ports {core_rst_n csr_rst_n}]

@@ -337,3 +337,15 @@ Each level has a configuration in ``signoff/`` that includes its limits from the
 scripts measure what the sign-off command does not: the SLVT share of cells (at most 25%), insertion delay and skew,
 lane utilization and channel widths, spare-cell share and reach, the scan shift through every chain, a four-state
 reset check, flat timing across the hierarchy, and the layer XOR of A1 against A0 below V1.
+
+The lane utilization is taken as met between 51.5% and 52.5%, the values that round to 52%. The spare share is counted
+against the level's standard cells with the spares, without taps, fill, decap and macros, and the reach is sampled
+about every micron along every row outside the macros.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f926158. From there on an RTL change needs a reason from a report, a review or a failing
+test, and its commit gives that reason. The layouts of the first full pass were built from the RTL before the freeze
+(the lane from commit 4287d74, the top from commit a81483c), so the next build of both levels is the first from the
+frozen RTL.

@@ -85,9 +85,15 @@ scheme = "qualified"
 from = ["u_bridge.read_value*"]
 reason = "loaded with the access and sampled on csr_clk only after the synchronized acknowledge has risen"
 
-# shift
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the registers are word-aligned, so the byte offset selects nothing, and CTRL, the only writable register, has two bits"
+
+# chain 15's hand-over
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "csr_rst_n"]
-modes = ["shift"]
-reason = "test mode takes each reset around its synchronizer, and both resets are held inactive while the chains shift"
+from = ["scan_lockup_15"]
+to = ["g_lane[*].u_lane.scan_in"]
+reason = "the lockup latch hands chain 15 from the register domain to the first lane chain, which the lane reads only while scan_en shifts and the tester drives both clocks"
