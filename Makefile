@@ -35,6 +35,9 @@ SIGNOFF = signoff run -j $(SIGNOFF_JOBS)
 # revision A1, as patches on a copy of the A0 sources
 include eco/eco.mk
 
+# hand-off views and reports of both revisions
+include handoff.mk
+
 .PHONY: test lane top views signoff bumps model cases clean
 .PHONY: ci-bench-lane ci-bench-top ci-four-state ci-lane-place ci-early ci-floorplan lane-views scan-shift four-state layout-checks
 

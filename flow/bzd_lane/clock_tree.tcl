@@ -69,6 +69,86 @@ proc split_items {items limit diameter} {
     [split_items [lrange $sorted $index end] $limit $diameter]
 }
 
+# The tree's buffers and gates draw the largest currents of the lane, and the
+# rails on M1 and M2 are thin: a BUFx24 at the end of a row beside a memory,
+# served by one strap 5 um away, was the worst static drop on VSS (lane_r5).
+# So each is centred on the nearest VDD and VSS strap pair of M5 where it
+# clears the memories' halos, and sits on the pair's via stacks. The tree
+# itself is computed from the centroids; the shift is at most half a pitch.
+proc strap_pairs {} {
+  set block [ord::get_db_block]
+  set height [[$block getCoreArea] dy]
+  set centres {}
+  foreach name {VDD VSS} {
+    set xs {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire getDY] < $height / 2} {
+          continue
+        }
+        lappend xs [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+    dict set centres $name [lsort -integer -unique $xs]
+  }
+  set pairs {}
+  foreach vdd [dict get $centres VDD] {
+    foreach vss [dict get $centres VSS] {
+      if {abs($vss - $vdd) < [$block getDbUnitsPerMicron]} {
+        lappend pairs [expr {($vdd + $vss) / 2}]
+      }
+    }
+  }
+  if {[llength $pairs] == 0} {
+    error "clock tree: no M5 strap pairs found"
+  }
+  return [lsort -integer $pairs]
+}
+set ::strap_pairs [strap_pairs]
+set ::macro_keepouts {}
+# rows stop 2 um from the memories (MACRO_ROWS_HALO_X and _Y, which this stage does not see)
+set halo_x [expr {round(2.0 * $dbu)}]
+set halo_y $halo_x
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+set ::off_strap {}
+proc on_strap {x y master} {
+  set core [[ord::get_db_block] getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set reach [expr {15 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set candidates [lsort -integer -index 1 [lmap pair $::strap_pairs {list $pair [expr {abs($pair - $x)}]}]]
+  foreach candidate $candidates {
+    lassign $candidate centre distance
+    if {$distance > $reach} {
+      break
+    }
+    set left [expr {$centre - $width / 2}]
+    set right [expr {$left + $width}]
+    if {$left < [$core xMin] || $right > [$core xMax]} {
+      continue
+    }
+    set clear 1
+    foreach keepout $::macro_keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if {$left < $x1 && $right > $x0 && $y < $y1 && $y + $height > $y0} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $left
+    }
+  }
+  lappend ::off_strap [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  return [expr {$x - $width / 2}]
+}
+
 # A clock buffer at x y (dbu) driving the given input pins. Its net is named
 # apart from it, since a SPEF node name net:index would read as a pin of an
 # instance of the same name.
@@ -84,7 +164,7 @@ proc clock_buffer {name x y loads} {
   }
   [$inst findITerm VDD] connect $::clock_power
   [$inst findITerm VSS] connect $::clock_ground
-  $inst setLocation [expr {$x - [$::clock_buffer getWidth] / 2}] $y
+  $inst setLocation [on_strap $x $y $::clock_buffer] $y
   $inst setPlacementStatus PLACED
   incr ::clock_buffers
   return [$inst findITerm A]
@@ -233,7 +313,7 @@ foreach iterm $small_gates {
   }
   $inst swapMaster [$db findMaster $name]
   lassign [centroid $sinks] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setLocation [on_strap $x $y [$inst getMaster]] $y
   lappend branches [item $iterm]
 }
 set trunks {}
@@ -260,7 +340,7 @@ foreach iterm $large_gates {
   }
   $inst swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
   lassign [centroid $gate_loads] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setLocation [on_strap $x $y [$inst getMaster]] $y
   if {$deep} {
     lappend centre_loads [item $iterm]
   } else {
@@ -279,6 +359,7 @@ lassign [centre [$pin getBBox]] pin_x pin_y
 set root_y [expr {[$core yMax] - [$::clock_buffer getHeight]}]
 set root [clock_buffer clock_root $pin_x $root_y [lmap load $centres {lindex $load 3}]]
 $root connect $port_net
+puts "clock tree: [llength $::off_strap] buffers and gates off the straps: $::off_strap"
 puts "clock tree: [llength $leaves] free sinks, [llength $lone_groups] groups of spares given a flop, [llength $small_gates] small and [llength $large_gates] large gates,\
   $::clock_buffers buffers in all"
 

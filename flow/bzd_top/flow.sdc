@@ -12,3 +12,9 @@ if {[info exists ::env(FUNC_SDC)]} {
 # long nets.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# The lanes' timing views give their pins no slew limit, so without a limit of
+# the design's own the buses to the far lanes were left at 734 ps of slew, and
+# after global routing their paths missed setup by 727 ps (top_r1). The flow
+# repairs to 280 ps, as in the lane, against the kit's 320 ps.
+set_max_transition 280 [current_design]
