@@ -17,7 +17,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LANE_CASES = ("lane_workload", "lane_errors", "lane_caps", "lane_marks", "lane_expand", "lane_minimum",
               "lane_tables", "lane_lengths", "lane_runs")
 TOP_CASES = ("top_workload", "top_errors", "top_caps", "top_false_magic", "top_window", "top_overtake", "top_multi",
-             "top_lanes", "top_fairness", "top_hold")
+             "top_lanes", "top_fairness", "top_hold", "top_mtf_queue")
 
 
 class Mismatch(Exception):

@@ -858,6 +858,30 @@ def top_hold():
     check(not any(result.error for result in results) and streams_of(groups) == [0], "top_hold")
 
 
+# The packer's event queue has four entries and keeps them through a clear. Each lane first takes a text block whose
+# last move-to-front event lands in entry 3 with no zero run, then a block of two alternating byte values, which has
+# exactly three events. Entry 3 then still holds the earlier block's end flag when the second block's scatter reads
+# the memory, and a write of the packer after its flush would take the memory port from those reads
+def queue_events(block):
+    return sum(1 for symbol in block.symbols if 2 <= symbol <= len(block.used)) + 1
+
+
+def top_mtf_queue():
+    rng = random.Random(211)
+    first = []
+    while len(first) < 6:
+        block = text_block(rng, rng.randint(90, 200))
+        if queue_events(block) % 4 == 0 and block.symbols[-2] >= 2:
+            first.append(block)
+    second = [encoded(pair * count) for pair, count in
+              ((b"ab", 50), (b"cd", 51), (b"ef", 49), (b"gh", 45), (b"ij", 47), (b"kl", 53))]
+    check(all(queue_events(block) == 3 and block.nblock % 8 != 0 for block in second), "top_mtf_queue events")
+    groups = top_case("top_mtf_queue", [writer.stream_bytes(first + second)])
+    results = blocks_of(groups)
+    check(len(results) == 12 and not any(result.error for result in results) and streams_of(groups) == [0],
+          "top_mtf_queue")
+
+
 # one block of each kind for every lane, up to eight, each group in a packet of its own
 
 LANE_GROUP = 8
@@ -961,7 +985,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     for build in (lane_workload, lane_errors, lane_caps, lane_marks, lane_expand, lane_minimum, lane_tables,
                   lane_lengths, lane_runs, top_workload, top_errors, top_caps, top_false_magic, top_window,
-                  top_overtake, top_multi, top_lanes, top_fairness, top_hold):
+                  top_overtake, top_multi, top_lanes, top_fairness, top_hold, top_mtf_queue):
         build()
     total = sum(sizes(os.path.join(CASES, name)) for name in os.listdir(CASES)
                 if os.path.isdir(os.path.join(CASES, name)))

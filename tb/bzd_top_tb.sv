@@ -1550,6 +1550,14 @@ module bzd_top_tb;
     check_registers("after the held case");
   endtask
 
+  // a further case after a core reset, since every case numbers its blocks from 0
+  task automatic test_after_reset(input string name);
+    pulse_reset(1, 0);
+    enable_ingress();
+    run_traffic(name);
+    check_registers({"after ", name});
+  endtask
+
   // the merge's own cases, each after a core reset
   task automatic test_merge();
     test_overtake("top_overtake");
@@ -1672,7 +1680,10 @@ module bzd_top_tb;
       end
       "caps", "false_magic": test_traffic(0);
       "window": test_traffic(1);
-      "multi": test_traffic(0);
+      "multi": begin
+        test_traffic(0);
+        test_after_reset("top_mtf_queue");
+      end
       "overtake": test_overtake(case_name);
       "fairness": test_fairness(case_name);
       "hold": test_hold(case_name);

@@ -29,7 +29,19 @@ def ungate(text):
     return GATE.sub("", text)
 
 
-def write_copies(paths, work, prefix, names=None, change=None):
+# An active-low reset that the module only ever sees for two cycles or more, as behind a reset synchronizer and a
+# flop, is taken from a renamed port through one more flop, so that a pulse of one cycle cannot reach the module.
+def hold_reset(text, top, port, clock):
+    match = re.search(r"module\s+%s\b.*?\n\);\n" % re.escape(top), text, re.S)
+    if not match or not re.search(r"\b%s\b" % port, match.group(0)):
+        raise SystemExit("equivalence: no port %s on module %s" % (port, top))
+    header = re.sub(r"\b%s\b" % port, port + "_port", match.group(0))
+    held = ("\n  logic %s;\n  logic %s_before;\n\n  always_ff @(posedge %s) begin\n    %s_before <= %s_port;\n  end\n\n"
+            "  assign %s = %s_port && %s_before;\n" % (port, port, clock, port, port, port, port, port))
+    return text[:match.start()] + header + held + text[match.end():]
+
+
+def write_copies(paths, work, prefix, names=None, change=None, hold=None):
     copies = []
     pattern = re.compile(r"\b(%s)\b" % "|".join(map(re.escape, names))) if names else None
     for path in paths:
@@ -41,6 +53,8 @@ def write_copies(paths, work, prefix, names=None, change=None):
                 raise SystemExit("equivalence: '%s' is not on line %d of %s exactly once" % (old, line, path))
             lines[line - 1] = lines[line - 1].replace(old, new)
         text = ungate("\n".join(lines))
+        if hold and re.search(r"^\s*module\s+%s\b" % re.escape(hold[0]), text, re.M):
+            text = hold_reset(text, *hold)
         if pattern:
             text = pattern.sub(lambda match: match.group(1) + "_gate", text)
         out = os.path.join(work, prefix + os.path.basename(path))
@@ -60,6 +74,9 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seconds", type=int, default=1200)
+    parser.add_argument("--reset-hold", metavar="PORT", help="an active-low reset that lasts two cycles or more")
+    parser.add_argument("--clock", default="clk", help="the clock of --reset-hold")
+    parser.add_argument("--conflicts", type=int, default=100, help="SAT conflict limit of each correspondence check")
     options = parser.parse_args()
 
     os.chdir(ROOT)
@@ -69,9 +86,10 @@ def main():
     os.makedirs(options.work)
     work = os.path.abspath(options.work)
 
-    gold = write_copies(options.files, work, "gold_")
+    hold = (options.top, options.reset_hold, options.clock) if options.reset_hold else None
+    gold = write_copies(options.files, work, "gold_", hold=hold)
     gate = write_copies(options.files, work, "gate_", module_names(options.files),
-                        (target, int(line), options.old, options.new))
+                        (target, int(line), options.old, options.new), hold)
 
     # both copies side by side, each output compared in every cycle
     script = os.path.join(work, "miter.ys")
@@ -92,8 +110,8 @@ def main():
         return 2
 
     # signal correspondence first, then property-directed reachability on what is left
-    abc = "read_aiger %s/miter.aig; print_stats; strash; &get; &scorr; &put; print_stats; pdr -v -T %d" % (
-        work, options.seconds)
+    abc = ("read_aiger %s/miter.aig; print_stats; strash; &get; &scorr -C %d; &put; print_stats; "
+           "write_aiger %s/reduced.aig; pdr -v -T %d" % (work, options.conflicts, work, options.seconds))
     try:
         result = subprocess.run(["yosys-abc", "-c", abc], capture_output=True, text=True,
                                 timeout=options.seconds + 120)
@@ -102,6 +120,18 @@ def main():
         text = "timed out"
     with open(os.path.join(work, "abc.log"), "w") as handle:
         handle.write(abc + "\n" + text)
+    # pdr leaves a miter that correspondence has emptied of flops undecided, so a SAT check closes it
+    reduced = re.findall(r"lat =\s*(\d+)", text)
+    if "Property UNDECIDED" in text and len(reduced) >= 2 and reduced[-1] == "0":
+        result = subprocess.run(["yosys-abc", "-c", "read_aiger %s/reduced.aig; print_stats; iprove" % work],
+                                capture_output=True, text=True, timeout=options.seconds + 120)
+        text += result.stdout + result.stderr
+        with open(os.path.join(work, "abc.log"), "a") as handle:
+            handle.write(result.stdout + result.stderr)
+        if re.search(r"^UNSATISFIABLE", result.stdout, re.M):
+            text += "\nProperty proved by the SAT check of the flop-free miter\n"
+        elif re.search(r"^SATISFIABLE", result.stdout, re.M):
+            text += "\nOutput 0 of miter \"reduced\" was asserted in frame 0\n"
     print(text[-3000:])
     if "Property proved" in text:
         print("EQUIVALENT: %s with %s:%s changed has the outputs of the original in every cycle" % (
