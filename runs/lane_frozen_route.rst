@@ -63,6 +63,36 @@ placement. The worst points are x24 clock buffers, which switch every cycle, on 
 2.7 um from a via to the M5 straps at their 5.4 um pitch. A denser strap pitch is the fix that the next build takes;
 it moves the lane's pins, which keep clear of the straps, so it was not built in this pass.
 
+``lane_r6`` and ``lane_r7``. Both start from lane_r5's placement. In ``lane_r6`` each buffer and gate of the tree was
+to be centred on its nearest VDD and VSS strap pair, but every candidate for ``clock_branch_0`` was refused by a
+keep-out 0.2 um wider than the memories' row halos, and the drop stayed where it was (0.590% on VSS). The buffer stood
+in a 10 um channel between two pointer-memory banks, at the east end of a row segment whose only VSS strap is 4 um to
+the west; the next strap falls 0.3 um past the row's end. In ``lane_r7`` the keep-out equals the 2 um row halo, and
+the tree script reports no buffer or gate left off the straps::
+
+    clock tree: 0 buffers and gates off the straps:
+
+``lane_r7`` passed sign-off on every check (``SIGNOFF PASS bzd_lane: 28 passed``), and its row in ``signoff.csv`` was
+written by ``--record``.
+
+===========================  ======================  ======================
+Figure                       lane_r5                 lane_r7
+===========================  ======================  ======================
+static drop, VSS             0.588%                  0.30%
+setup, func (sign-off)       +88.4 ps                +75.4 ps
+hold (sign-off)              +0.9 ps                 +5.3 ps
+clock, latest at SS          255.9 ps                269.1 ps
+clock spread at SS / FF      43.8 / 35.7 ps          46.4 / 40.8 ps
+utilization (own check)      51.69%                  51.75%
+SLVT share                   18.2%                   18.1%
+power at the sign-off corner 63.4 mW                 63.4 mW
+===========================  ======================  ======================
+
+The buffers moved by up to half a strap pitch, and up to 4 um in the channels, from the centroids that the tree is
+computed from, which added 13 ps to the latest sink and 3 to 5 ps to the spread. Both stay within the lane's 295 ps
+and 65 ps. The clock figures are the project's own check (``scripts/clock_tree.tcl``, lane scope) on the sign-off
+netlist and SPEF of each run.
+
 Figures
 -------
 

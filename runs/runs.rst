@@ -15,6 +15,8 @@ lane_r2                    f926158       GDS             +98.4 ps     0         
 lane_r3                    f926158       GDS             +83.2 ps     0          +0.3 ps     0         0           6,383 um2
 lane_r4                    f926158       GDS             +101.9 ps    0          +1.3 ps     0         0           6,381 um2
 lane_r5                    f926158       GDS             +88.4 ps     0          +0.9 ps     0         0           6,377 um2
+lane_r6                    f926158       GDS             +55.1 ps     0          +4.1 ps     0         0           6,398 um2
+lane_r7                    f926158       GDS             +75.4 ps     0          +5.3 ps     0         0           6,389 um2
 top_merge_a                bb5eb6e       global route    -            -          -78.6 ps    6,678     not routed  -
 top_spine_spares           bb5eb6e       clock tree      -94.6 ps     -94.6 ps   -0.05 ps    -         not routed  5,948 um2
 top_mirrored               bb5eb6e       global route    -338.8 ps    -          +8.5 ps     0         not routed  -

@@ -1,14 +1,14 @@
 name,figure,value
 bzd_lane,bench_block_cycles,6238
-bzd_lane,cell_area_um2,6376.67
+bzd_lane,cell_area_um2,6389.42
 bzd_lane,core_area_um2,23962.5
 bzd_lane,die_area_um2,24646.5
 bzd_lane,excepted_endpoints,0
 bzd_lane,exceptions,4
-bzd_lane,hold_slack_ns,0.000868
+bzd_lane,hold_slack_ns,0.00533
 bzd_lane,period_ns,1.176
-bzd_lane,power_mw,63.4269
-bzd_lane,setup_slack_ns,0.088378
+bzd_lane,power_mw,63.4342
+bzd_lane,setup_slack_ns,0.075415
 bzd_lane,synth_cells,39865
 bzd_lane,timed_endpoints,33358
-bzd_lane,wire_length_um,261801
+bzd_lane,wire_length_um,262115
