@@ -45,3 +45,86 @@ a1-xor:
 a1-xor-negative:
 	mkdir -p $(A1_DIR)/xor
 	$(PYTHON_EXE) scripts/gds_xor.py --negative $(A0_LANE_GDS) --work $(A1_DIR)/xor
+
+# The A1 layouts are made on the A0 databases. Each level's patched RTL is synthesized with its own flow
+# configuration, spare_patch.py compares that netlist with the A0 layout's and maps what differs onto free spare cells
+# of A0, and eco_route.tcl wires them and routes the signal nets again. The flow's final report and GDS steps then run
+# on the result as FLOW_VARIANT a1. The top reads the A1 lane's views, so a1-lane comes first.
+A1_WORK ?= $(A1_DIR)/flow
+A1_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*)
+A1_LANE_RESULTS = $(abspath $(A1_WORK))/bzd_lane/results/asap7/bzd_lane/a1
+A1_TOP_RESULTS = $(abspath $(A1_WORK))/bzd_top/results/asap7/bzd_top/a1
+A1_LANE_FILES = $(call design_files,$(A1_DIR)/designs/bzd_lane.json)
+A1_TOP_FILES = $(call design_files,$(A1_DIR)/designs/bzd_top.json)
+A1_LANE_BASE ?= $(LANE_RESULTS)
+A1_TOP_BASE ?= $(TOP_RESULTS)
+A1_LANE_VIEWS = $(abspath $(A1_DIR))/bzd_lane
+
+ORFS_A1_LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bzd_lane/config.mk WORK_HOME=$(abspath $(A1_WORK))/bzd_lane \
+  FLOW_VARIANT=a1 LANE_RTL="$(addprefix $(CURDIR)/,$(A1_LANE_FILES))" \
+  FUNC_SDC=$(CURDIR)/$(A1_DIR)/constraints/bzd_lane_func.sdc
+ORFS_A1_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bzd_top/config.mk WORK_HOME=$(abspath $(A1_WORK))/bzd_top \
+  FLOW_VARIANT=a1 TOP_RTL="$(addprefix $(CURDIR)/,$(A1_TOP_FILES))" \
+  FUNC_SDC=$(CURDIR)/$(A1_DIR)/constraints/bzd_top_func.sdc \
+  LANE_LEF=$(A1_LANE_VIEWS)/bzd_lane.lef LANE_SLOW_LIB=$(A1_LANE_VIEWS)/bzd_lane_slow.lib \
+  LANE_FAST_LIB=$(A1_LANE_VIEWS)/bzd_lane_fast.lib LANE_GDS=$(A1_LANE_VIEWS)/6_final.gds
+
+.PHONY: a1-lane a1-lane-synth a1-lane-patch a1-lane-views a1-top a1-top-synth a1-top-patch
+
+# a netlist flattened with its registers' names, as JSON for spare_patch.py: (netlist, JSON, top, more Liberty)
+define a1_flatten
+	yosys -q -p "$(foreach lib,$(A1_LIBERTY) $(RAM_LIBS) $(4),read_liberty -lib $(lib);) read_verilog $(1); \
+	  hierarchy -top $(3); setattr -mod -unset keep_hierarchy; flatten -separator /; opt_clean -purge; write_json $(2)"
+endef
+
+# The A0 database is copied in, its netlist and spares are written out, and the plan of the change is made and
+# applied: (results, A0 results, top, more Liberty of the A0 netlist, more Liberty of the A1 netlist, flow, options)
+define a1_patch
+	cp $(2)/6_final.odb $(1)/a0_final.odb
+	cp $(2)/6_final.sdc $(1)/a0_final.sdc
+	ECO_BASE_ODB=$(1)/a0_final.odb ECO_DUMP=$(1)/a0_spares.txt ECO_VERILOG=$(1)/a0_final.v \
+	  openroad -exit -no_init -no_splash eco/base_dump.tcl
+	$(call a1_flatten,$(1)/a0_final.v,$(1)/a0_final.json,$(3),$(4))
+	$(call a1_flatten,$(1)/1_2_yosys.v,$(1)/a1_synth.json,$(3),$(5))
+	$(PYTHON) eco/spare_patch.py --base $(1)/a0_final.json --revised $(1)/a1_synth.json --top $(3) \
+	  --dump $(1)/a0_spares.txt --inserted scan_out $(addprefix --liberty ,$(A1_LIBERTY)) --work $(1)/patch \
+	  --plan $(1)/plan.tcl $(7)
+	$(6) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PLAN=$(1)/plan.tcl
+endef
+
+a1-lane-synth: $(A1_STAMP)
+	$(ORFS_A1_LANE) synth
+	mkdir -p $(A1_DIR)/bzd_lane
+	cp $(A1_LANE_RESULTS)/1_2_yosys.v $(A1_DIR)/bzd_lane/1_2_yosys.v
+
+a1-lane-patch: a1-lane-synth
+	$(call a1_patch,$(A1_LANE_RESULTS),$(A1_LANE_BASE),bzd_lane,,,$(ORFS_A1_LANE))
+
+a1-lane: a1-lane-patch
+	$(ORFS_A1_LANE) do-6_report do-gds
+	cp $(A1_LANE_RESULTS)/6_1_fill.sdc $(A1_LANE_RESULTS)/6_final.sdc
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
+	  cp $(A1_LANE_RESULTS)/$$file $(A1_DIR)/bzd_lane/ || exit 1; done
+	$(MAKE) a1-lane-views
+
+a1-lane-views:
+	for corner in $(CORNERS); do \
+	  $(ORFS_A1_LANE) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/$(A1_DIR)/constraints/bzd_lane_func.sdc VIEW_DIR=$(A1_LANE_VIEWS) \
+	    VIEW_TYPICAL_MACROS="$(RAM_LIBS)" || exit 1; \
+	done
+
+a1-top-synth: $(A1_STAMP)
+	$(ORFS_A1_TOP) synth
+	mkdir -p $(A1_DIR)/bzd_top
+	cp $(A1_TOP_RESULTS)/1_2_yosys.v $(A1_DIR)/bzd_top/1_2_yosys.v
+
+a1-top-patch: a1-top-synth
+	$(call a1_patch,$(A1_TOP_RESULTS),$(A1_TOP_BASE),bzd_top,$(LANE_RESULTS)/bzd_lane_slow.lib,\
+	  $(A1_LANE_VIEWS)/bzd_lane_slow.lib,$(ORFS_A1_TOP),--scope u_merge_end/)
+
+a1-top: a1-top-patch
+	$(ORFS_A1_TOP) do-6_report do-gds
+	cp $(A1_TOP_RESULTS)/6_1_fill.sdc $(A1_TOP_RESULTS)/6_final.sdc
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
+	  cp $(A1_TOP_RESULTS)/$$file $(A1_DIR)/bzd_top/ || exit 1; done

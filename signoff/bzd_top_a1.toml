@@ -11,11 +11,11 @@ synth = "$a1/bzd_top/1_2_yosys.v"
 odb = "$a1/bzd_top/6_final.odb"
 gds = "$a1/bzd_top/6_final.gds"
 
-# metal-only: the A0 layout keeps every cell, pin and clock branch, and only V1 to M7 may change
+# metal-only: the A0 layout keeps every cell, pin and clock branch, and its wires on M1; V1 and above may change
 [frozen]
 start = "build/bzd_top/results/asap7/bzd_top/base/6_final.odb"
 keep = ["ports", "pins", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["M1"]
 reason = "revision A1 is made on the A0 masks below V1, with the spare cells of A0 wired in for both changes"
 
 [[goal]]

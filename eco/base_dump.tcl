@@ -1,0 +1,47 @@
+read_db $::env(ECO_BASE_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $::env(ECO_DUMP) w]
+
+proc centre {box dbu} {
+  format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# A spare is free while every input sits on a tie net of its group and no output drives anything.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    set free 1
+    set clock -
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK"} {
+        set clock [$net getName]
+      } elseif {$pin in {SE SI}} {
+      } elseif {[$iterm isInputSignal]} {
+        if {![string match spare_*_low* [$net getName]]} {
+          set free 0
+        }
+      } elseif {![string match SDFH* $master] && [llength [$net getITerms]] > 1} {
+        set free 0
+      }
+    }
+    puts $out "spare $name $master [centre [$inst getBBox] $dbu] $free $clock"
+  } else {
+    puts $out "inst $name $master [centre [$inst getBBox] $dbu]"
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  puts $out "port [$bterm getName] [$bterm getIoType] [centre $box $dbu]"
+}
+close $out
+
+# the base netlist, which spare_patch.py compares with the revision
+write_verilog $::env(ECO_VERILOG)
