@@ -397,6 +397,12 @@ of its own, which then stays close to its spares. A clock gate of up to 40 flops
 is placed at the centre of its flops. A larger gate takes the place of a branch or trunk buffer and drives leaf
 buffers of its own.
 
+Each buffer and gate is computed at the centroid of its loads and then placed centred on the nearest pair of VDD and
+VSS straps on M5 whose position keeps it inside the rows, clear of the memories' 2 um row halos. The clock cells draw
+the largest currents in the lane, and the M1 and M2 rails are thin, so a buffer standing between two straps, or at
+the end of a row segment in a channel between memories that only one strap reaches, gave the lane's worst static
+drop. The shift is at most half the 5.4 um strap pitch in the open rows, and up to 4 um in the channels.
+
 The centres and trunks do not lie at equal wire lengths from their drivers, so a centre or trunk near its driver
 reaches its sinks early. Each one whose latest sink is more than 5 ps ahead of the tree's latest gets up to three x4f
 delay stages in front of it (about 27 ps each at SS), as long as its latest sink stays at or below the tree's latest.
