@@ -609,8 +609,9 @@ Origin pointer status
 
 Each lane sets ``stat_[3]`` when it raises the completion record of a block with format error code 8, in the same
 cycle as the format error bit, the code and the count, and clears it with them on ``ctl_clear`` or ``rst_n``. The bit
-is one flop, taken from a spare flop on the lane's own clock tree, and drives the port directly, so every lane output
-still comes from a flip-flop. The top's register for each lane already takes bit 3 in A0. A0 holds the lane pin
+is one flop, taken from a spare flop on the lane's own clock tree and scan chain. The spare scan flop has only an
+inverted output, so a spare inverter beside it drives the port, and the lane output comes from that flop through one
+inverter. The top's register for each lane already takes bit 3 in A0. A0 holds the lane pin
 ``stat_[3]`` at 0 by case analysis in the top's constraints and allows the constant output in the lane's sign-off
 configuration. A1 has neither.
 
@@ -627,7 +628,13 @@ File                              Content
 ``eco/a1_rtl.patch``              the end stage's hold and final beat, and the lane's status bit
 ``eco/a1_tb.patch``               both benches for A1
 ``eco/a1_constraints.patch``      the top's constraints without the case analysis on ``stat_[3]``
-``eco/eco.mk``                    ``a1-sources``, ``a1-bench``, ``a1-xor`` and ``a1-xor-negative``
+``eco/eco.mk``                    ``a1-sources``, ``a1-bench``, ``a1-xor`` and ``a1-xor-negative``, and the ECO
+                                  stage of each level, ``a1-lane`` and ``a1-top``
+``eco/spare_patch.py``            the spare mapping: A0 nets to change, found by simulating both netlists, and the
+                                  new logic mapped onto spare gates
+``eco/eco_plan.tcl``              the plan's commands on the A0 database
+``eco/eco_route.tcl``             the plan applied to a copy of the A0 database, and its routing
+``eco/base_dump.tcl``             the A0 netlist, cell places and free spares that the mapping reads
 ``eco/a1_design.py``              the A1 design descriptions, written into the copy from those of A0
 ``eco/cases/``                    the A1 cases, written by ``model/gen_cases_a1.py``
 ``model/bzd/a1.py``               the A1 egress, derived from the reference model's A0 egress
