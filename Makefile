@@ -2,6 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 PYTHON ?= python3
 
+# Yosys's threaded passes crash now and then while reading the top's RTL
+export YOSYS_MAX_THREADS = 1
+
 design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 LANE_FILES := $(call design_files,designs/bzd_lane.json)
 TOP_FILES := $(call design_files,designs/bzd_top.json)
