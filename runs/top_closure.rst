@@ -59,8 +59,13 @@ hold buffers after the tree            4,806             4,267             4,267
 setup after the tree's repair          0                 -39.6 ps          -39.6 ps
 global-route overflow                  0 (30 rounds)     14 (30 rounds)    0 (41 rounds)
 global-route wire length               743,429 um        -                 915,088 um
-setup after global routing             -727.4 ps         -                 SETUP_R3
+setup after global routing             -727.4 ps         -                 -642.8 ps
 =====================================  ================  ================  ================
+
+The repair after ``top_r3``'s global routing found 861 slew and 14 capacitance misses on the longer wires (1,696
+buffers, 39 minutes), and then 1,349 setup misses, the worst -642.8 ps at ``u_merge_end/u_stage.out_beat[1]``, with
+paths into the combine and the scanner next. After 900 rounds of setup repair the worst
+path was -188.2 ps, into ``u_combine/u_streams``, and the run was stopped there.
 
 Open
 ----
