@@ -21,6 +21,10 @@ top_merge_a                bb5eb6e       global route    -            -         
 top_spine_spares           bb5eb6e       clock tree      -94.6 ps     -94.6 ps   -0.05 ps    -         not routed  5,948 um2
 top_mirrored               bb5eb6e       global route    -338.8 ps    -          +8.5 ps     0         not routed  -
 top_stitch_trial           bb5eb6e       placement       +484.7 ps    -          -           -         not routed  -
+top_r1                     bb5eb6e       global route    -727.4 ps    -          +10.0 ps    0         not routed  -
+top_r2                     bb5eb6e       global route    -39.6 ps     -          +10.0 ps    14        not routed  -
+top_r2b                    bb5eb6e       global route    -            -          -           22        not routed  -
+top_r3                     bb5eb6e       global route    -188.2 ps    -          -           0         not routed  -
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -29,7 +33,9 @@ distributed merge, its placement regions, clock trunk and the spine's congestion
 the flow's own at the stage reached, from placement estimates for the top, except the lane's routed runs, which are
 the sign-off command's. ``top_merge_a`` was stopped in its 14th global-routing round; its overflow is the router's at
 round 10. ``top_stitch_trial`` is a global placement with the new stitch, whose setup figure is the worst path from a
-row-end lockup latch with ideal clocks.
+row-end lockup latch with ideal clocks. ``top_r1`` to ``top_r4`` are recorded in ``top_closure``: their setup figure
+is the flow's after global routing (``top_r3``: after 900 rounds of repair, stopped), or after the tree where global
+routing failed, and their hold figure the flow's after the tree.
 
 Each run of the first full pass that decided something has a record beside this table: ``lane_first_layout`` (the outline is too small for
 52%), ``lane_new_outline`` (the resized lane), ``top_first_placement`` (the egress reset gate), ``first_synthesis``
