@@ -113,9 +113,6 @@ export TNS_END_PERCENT = 100
 # global_route_pre.tcl); timing is repaired after global routing at both
 # corners
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
-# long nets across the die go to the low-resistance layers, which the spine's
-# buses leave nearly empty (M6 12% and M7 3% in top_r1)
-export ENABLE_RESISTANCE_AWARE = 1
 # the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1
 
