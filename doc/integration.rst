@@ -9,7 +9,7 @@ over as well, for timing and checks that look inside the top.
 Outline and pins
 ----------------
 
-The die is 595.296 by 297.54 um and its core is inset by 1.08 um on every side. Signals route on M2 to M7 and the
+The die is 616.896 by 308.34 um and its core is inset by 1.08 um on every side. Signals route on M2 to M7 and the
 supply grid uses M1, M2, M5, M8 and M9. The abstract obstructs every routing layer up to M9 over the whole macro, so
 no chip wire may cross it, and its pins are reached from outside its edges.
 
@@ -19,9 +19,9 @@ Edge   Layer  Span (um from the SW corner)    Pins
 south  M7     x 2 to 4                        ``core_clk``
 south  M7     x 8 to 60                       ``core_rst_n``, ``csr_clk``, ``csr_rst_n`` and the register port
                                               (``csr_*``)
-west   M6     y 118.77 to 178.77              ingress (``s_axis_*``)
-west   M6     y 20 to 108.77                  ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-east   M6     y 88.77 to 208.77               egress (``m_axis_*``)
+west   M6     y 124.17 to 184.17              ingress (``s_axis_*``)
+west   M6     y 20 to 114.17                  ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+east   M6     y 94.17 to 214.17               egress (``m_axis_*``)
 north                                         none
 =====  =====  ==============================  ====================================================================
 
@@ -91,7 +91,7 @@ stacks.
 
 Supply enters from bumps placed by the chip over the macro. Each rail has its own array at a pitch of 50 um, with the
 ``VSS`` array shifted by half a pitch in x and in y. Every bump column stands on the M9 strap of its rail nearest to
-the 50 um step, and the first row of ``VDD`` pads is centred 8 um above the core's south edge. That gives eleven
+the 50 um step, and the first row of ``VDD`` pads is centred 8 um above the core's south edge. That gives twelve
 columns and six rows of 16 um pads for each rail. ``scripts/bump_sources.tcl`` derives the positions from the top's
 floorplan, and ``signoff/bzd_top_bumps.toml`` lists them as five feed points along the strap under each pad. The drop
 figures hold only for bumps at those positions.

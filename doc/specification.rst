@@ -254,18 +254,20 @@ The 2:1 rule fixes the lane's aspect from the spine height S, the die margin m a
 w and height h, the top is 3w + 24 + 2m wide and 2h + S + 2m high, so w = (4h + 2S + 2m - 24)/3. The height is a
 multiple of 2.16 um (the row and the M4 pitch) and the width one of 0.432 um (the site and the M5 pitch), and the
 macro row along the south edge needs a core 184.7 um wide. The largest such outline whose utilization falls in the
-band is 187.056 by 131.76 um (24,646 um2, core 23,963 um2). With a spine of 23.76 um the rule then gives margins of
-about 5 um, and the final lane measures 51.69%.
+band is 187.056 by 131.76 um (24,646 um2, core 23,963 um2), and the final lane measures 51.69%. The spine is 34.56 um
+(see Spine width). The south and north margins are 5.13 um, and the 2:1 rule then gives the top 31.7 um more width
+than the lane columns and channels need, which goes to the west and east margins, beside the scanner and the end
+stage.
 
 =====================================  ==========================================
 Item                                   Size (um)
 =====================================  ==========================================
-die                                    595.296 by 297.54
+die                                    616.896 by 308.34
 lane                                   187.056 by 131.76
 channels between lanes                 12.0, and 11.976 beside the east column
-west and east margins                  5.088 and about 5.1
+west and east margins                  15.84 and 15.912
 south and north margins                5.13
-spine, between the lane rows           23.76 (y 136.89 to 160.65)
+spine, between the lane rows           34.56 (y 136.89 to 171.45)
 =====================================  ==========================================
 
 Inside a lane seen in R0, the eight next-pointer banks lie along the edge away from the pins as four pairs, one of
@@ -325,8 +327,16 @@ The M8 pair on the spine's centre line takes 6 M6 tracks. On M4 each rail's stac
 5.6, and half of the rest are kept for the cells' own wiring. Over a lane the M8 stacks every 20 um take about 9 M6
 tracks a strap, so 94% of the M6 tracks stay free there. At the global router's use of 75% of each layer, the spine's
 565 tracks carry 424 of the 699 nets of the busiest cut, and the other 275 spread onto M6 over the facing lane edges at
-11 nets a um, about 13 um over each lane row. M6 over the lanes carries nothing else there, so a spine of 23.76 um (the
-24 um of the 2:1 rule) holds the merge's buses and does not grow.
+11 nets a um, about 13 um over each lane row. M6 over the lanes carries nothing else there, so by track count a spine
+of 23.76 um holds the merge's buses.
+
+That count leaves out the pins. Every column stage takes two lanes' beats and records (about 840 pins) from the lane
+edges into flops within its 50 um, and the end stage and combine take the whole stream. Routed at 23.76 um, the spine
+overflowed globally only at those stages (single edges on M4 and M6 at x = 158 um and between the combine and the
+end stage), and clearing them took the global router 41 rounds and 23% more wire, whose detours cost the combine's
+CRC paths up to 640 ps (``top_r3`` in the run records). The spine is therefore 34.56 um, which gives the stages 45%
+more rows and M2 to M4 tracks where their pins land, and keeps the 2:1 outline by widening the west and east
+margins.
 
 By area alone the spine could be narrower. The first layout's cells, by unit at placement, scaled for the column
 merge, are in the table of unit regions. The merge stage estimates count 416 flops for each beat and record held (305 + 111 bits), at the
@@ -334,13 +344,13 @@ first merge's 0.364 um2 a flop and 0.44 um2 of logic for each um2 of flops, so o
 218 um2. A column stage holds its two lanes' beat and record and one from the west (the westmost none), and the end
 stage holds its input and egress registers and the 16-entry record table, about 1,370 flops. The whole top then needs
 about 6,100 um2 at the end of the flow (the first layout's 5,324 um2, hold buffers included, plus the merge's growth),
-46% of the spine's 13,160 um2 of rows, before the channels and margins.
+31% of the spine's 20,000 um2 of rows, before the channels and margins.
 
 Unit regions
 ~~~~~~~~~~~~
 
-Each unit is placed in an inclusive region of the spine's rows (y 140.86 to 162.62, a row halo of 1 um from each lane
-row), whose length gives about 60% density at its placed area. An inclusive region keeps its own cells in and lets
+Each unit is placed in an inclusive region of the spine's rows (y 137.89 to 170.45, a row halo of 1 um from each lane
+row), whose length gave about 60% density at its placed area in the 23.76 um spine and about 40% in the present one. An inclusive region keeps its own cells in and lets
 other cells in, so repair and clock buffers, which join no region, still find room in the spine. Placement scripts
 find the units by instance name and the lane pins from the lane's abstract.
 
@@ -527,7 +537,12 @@ flop inverts the shifted data. In the lane the flops are cut into eight vertical
 runs down the west half of its strip and back up the east half, so that both ends lie near the pins. At the top the RTL
 joins chain k of the top to chain k mod 8 of each lane in row k / 8, from west to east, through a lockup latch
 (``bzd_scan_lockup``, open while its clock is low, mapped to ``DLLx1``) between lanes and after the last lane, and the
-flow stitches the top's own core flops behind that last latch, in 16 strips by x from east to west. Chain 15 starts
+flow stitches the top's own core flops behind that last latch. They are taken one clock branch at a time (the flops
+of one clock gate, or the ungated flops of a 40 um bin), branches from east to west by their mean x and each in a
+serpentine of 3 um columns, and that order is cut into 16 chains of equal length. A chain therefore crosses from one
+branch to another only a few times, since the tree gives the end stage's gated branches arrivals up to 50 ps later
+than the ungated flops, and every such crossing needs hold buffers in shift (chains in strips along the whole spine
+took 4,806). Chain 15 starts
 with the register-domain flops, nearest first from its ``scan_in`` pin, and the RTL's latch on ``csr_clk`` hands their
 data to the first lane half a cycle late. Its input is gated by ``scan_en``, so that the latch holds 0 in functional
 mode in the synthesized netlist and in the layout alike. Since each latch closes on the rising edge, the receiving flop

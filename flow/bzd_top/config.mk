@@ -43,11 +43,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(RAM_LIBS)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
 # a 2:1 outline: three lane columns with 12 um channels, two lane rows around
-# a spine of about 24 um, and margins of about 6 um
-export DIE_AREA = 0 0 595.296 297.54
-export CORE_AREA = 1.08 1.08 594.216 296.46
+# a spine of 34.56 um, margins of about 5 um south and north and 16 um west
+# and east
+export DIE_AREA = 0 0 616.896 308.34
+export CORE_AREA = 1.08 1.08 615.816 307.26
 export LANE_CHANNEL = 12.0
-export LANE_SPINE = 24.0
+export LANE_SPINE = 34.56
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -113,6 +114,9 @@ export TNS_END_PERCENT = 100
 # global_route_pre.tcl); timing is repaired after global routing at both
 # corners
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
+# A few single-edge overflows at the column stages took 11 extra rounds and
+# 23% more wire in detours (top_r3); they are left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1
 

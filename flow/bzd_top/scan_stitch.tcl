@@ -72,19 +72,72 @@ proc chain_end_allowed {inst} {
   return [expr {![string match *stage1* [$inst getName]]}]
 }
 
+# the clock gate in front of a flop, or none
+proc clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 set core_flops {}
 set register_flops {}
+set branch_bin [expr {40 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set port [clock_port $clock_net]
   lassign [centre $inst] x y
+  set branch [clock_gate $clock_net]
+  if {$branch eq ""} {
+    set branch "free_[expr {$x / $branch_bin}]"
+  }
   switch $port {
-    core_clk {lappend core_flops [list $x $y $inst]}
+    core_clk {lappend core_flops [list $x $y $inst $branch]}
     csr_clk {lappend register_flops [list $x $y $inst]}
     default {error "scan: [$inst getName] is clocked from '$port'"}
   }
+}
+
+# The core flops are taken a clock branch (a clock gate, or the free flops of
+# a 40 um bin) at a time, branches from east to west by their mean x, each in
+# a serpentine of 3 um columns, and the order is cut into the chains. Every
+# hop between branches whose arrivals differ needs hold buffers, and with
+# chains in strips along the whole spine nearly every hop was one (top_r1:
+# 4,806 hold buffers, nearly all on scan inputs).
+proc branch_order {flops} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set column_width [expr {3 * $dbu}]
+  set members [dict create]
+  foreach entry $flops {
+    dict lappend members [lindex $entry 3] $entry
+  }
+  set branches {}
+  dict for {branch entries} $members {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    lappend branches [list [expr {$sum / [llength $entries]}] $entries]
+  }
+  set ordered {}
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    set columns [dict create]
+    foreach entry [lindex $branch 1] {
+      dict lappend columns [expr {[lindex $entry 0] / $column_width}] $entry
+    }
+    set upward 1
+    foreach column [lsort -integer -decreasing [dict keys $columns]] {
+      set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+      lappend ordered {*}[lsort -integer $direction -index 1 [dict get $columns $column]]
+      set upward [expr {!$upward}]
+    }
+  }
+  return $ordered
 }
 
 # register segment, nearest neighbour from the scan_in pin
@@ -129,15 +182,15 @@ foreach iterm $chain_loads {
 puts "scan: chain $register_chain starts with [llength $register_flops] register flops ahead of [[[lindex $chain_loads 0] getInst] getName]"
 
 # Core segments behind the lockup latch after the last lane of each chain.
-# Every latch stands at the east column, and the latch launches on the
-# falling edge, so each chain takes a band of the spine by y and runs along
-# it from the east end to the west, where the scan_out ports are.
-set core_flops [lsort -integer -index 1 $core_flops]
+# Every such latch stands at the east column and launches on the falling
+# edge, so it is moved beside its segment's first flop, and the segment runs
+# westwards towards the scan_out ports.
+set core_flops [branch_order $core_flops]
 set total [llength $core_flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last_index [expr {($chain + 1) * $total / $chains - 1}]
-  set strip [lsort -integer -decreasing -index 0 [lrange $core_flops $first $last_index]]
+  set strip [lrange $core_flops $first $last_index]
   if {![chain_end_allowed [lindex $strip end 2]]} {
     set strip [concat [lrange $strip 0 end-2] [list [lindex $strip end] [lindex $strip end-1]]]
   }
