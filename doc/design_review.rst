@@ -131,3 +131,32 @@ R20    minor     The merge grows by about 1,980 flops and 16 clock     Recounted
 R21    minor     ``LANES`` of 7 does not elaborate, since a column     The specification states that ``LANES`` must be   elaboration of the bench at 6 lanes
                  holds two facing lanes.                               even.
 =====  ========  ====================================================  ================================================  ==========================================
+
+The floorplan change that widened the spine to 34.56 um and stitched the top's flops by clock branch was read by an
+engineer who had not made it, working the outline, pins, channels, trunk insertion, grid, bump positions, spare reach,
+chain lengths and the lane port budgets through the placed and globally routed ``top_r5``. The outline, pins,
+channels, clock insertion (about 551 ps to the latest flop at SS), grid, bumps, spares and chain lengths recomputed as
+stated. The findings:
+
+=====  ========  ====================================================  ================================================  ==========================================
+Id     Severity  Failing case                                          Fix                                               Covered by
+=====  ========  ====================================================  ================================================  ==========================================
+R22    moderate  Chain 7's last lane pin and its lockup latch stand    The stitch also takes off the buffers on the      the top's setup timing at sign-off, on
+                 71 um apart, but the wire runs through 11 placement   latch's input and lets repair buffer the direct   ``scan_in`` pins behind each row-end
+                 buffers by way of the west edge (about 1,080 um),     wire.                                             latch
+                 since they were placed for the latch's old place
+                 beside ``scan_out``. The latch borrows 520 of its
+                 536 ps and the path to
+                 ``g_column[2].u_column/u_stage.out_beat[264]/SI``
+                 misses setup by 20 ps after global routing.
+R23    minor     ``-allow_congestion`` lets a global route that ends   Taken out, since the spine clears its overflow    the global-route log of each run
+                 with overflow go on to detailed routing, as the       in 10 of the 30 extra rounds.
+                 first layout did with 1,828 shorts.
+R24    minor     The farthest load words (``g_lane[5]/load_data[34]``  Stated in the specification as measured. The     the flat setup check, and the top's
+                 and lane 2's) reach the lane pin about 702 ps after   lane's own path from those pins is short, so      setup at sign-off
+                 the mean register arrival at placement, against the   flat slack is +232 ps, but the budget's detour
+                 top's 650 ps share of the lane input budget.          margin is spent.
+R25    minor     The unit region table, ``flow/README.rst`` and the    Brought up to date from ``top_r5``.               none needed
+                 stitch script's comment still described the 23.76
+                 um spine and the strip stitch.
+=====  ========  ====================================================  ================================================  ==========================================

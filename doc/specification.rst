@@ -334,7 +334,7 @@ That count leaves out the pins. Every column stage takes two lanes' beats and re
 edges into flops within its 50 um, and the end stage and combine take the whole stream. Routed at 23.76 um, the spine
 overflowed globally only at those stages (single edges on M4 and M6 at x = 158 um and between the combine and the
 end stage), and clearing them took the global router 41 rounds and 23% more wire, whose detours cost the combine's
-CRC paths up to 640 ps (``top_r3`` in the run records). The spine is therefore 34.56 um, which gives the stages 45%
+CRC paths up to 640 ps (``top_r3`` in the run records). The spine is therefore 34.56 um, which gives the stages 50%
 more rows and M2 to M4 tracks where their pins land, and keeps the 2:1 outline by widening the west and east
 margins.
 
@@ -350,30 +350,30 @@ Unit regions
 ~~~~~~~~~~~~
 
 Each unit is placed in an inclusive region of the spine's rows (y 137.89 to 170.45, a row halo of 1 um from each lane
-row), whose length gave about 60% density at its placed area in the 23.76 um spine and about 40% in the present one. An inclusive region keeps its own cells in and lets
+row), whose length gave about 60% density at its placed area in the 23.76 um spine and 25 to 42% in the present one. An inclusive region keeps its own cells in and lets
 other cells in, so repair and clock buffers, which join no region, still find room in the spine. Placement scripts
 find the units by instance name and the lane pins from the lane's abstract.
 
 =====================  ===============================  ===========  ===============  ========
 Unit                   Instances                        Area (um2)   Region x (um)    Density
 =====================  ===============================  ===========  ===============  ========
-registers              ``u_regs``, ``u_bridge``,        176          1.1 to 15.1      58%
+registers              ``u_regs``, ``u_bridge``,        174          1.1 to 15.1      38%
                        ``u_csr_reset``
-scanner                ``u_scanner``                    1,191        15.1 to 101.1    64%
-dispatcher             ``u_dispatch``                   123          101.1 to 113.1   47%
-column stage 0         ``g_column[0].u_column``         436          115.1 to 165.1   40%
-column stage 1         ``g_column[1].u_column``         654          317.6 to 367.6   60%
-column stage 2         ``g_column[2].u_column``         654          469.9 to 519.9   60%
-CRC combine            ``u_combine``                    440          519.9 to 551.9   63%
-end stage              ``u_merge_end``                  718          551.9 to 605.9   61%
+scanner                ``u_scanner``                    1,163        15.1 to 101.1    42%
+dispatcher             ``u_dispatch``                   128          101.1 to 113.1   33%
+column stage 0         ``g_column[0].u_column``         426          122.8 to 172.8   26%
+column stage 1         ``g_column[1].u_column``         485          321.9 to 371.9   30%
+CRC combine            ``u_combine``                    449          388.0 to 444.0   25%
+column stage 2         ``g_column[2].u_column``         466          444.0 to 494.0   29%
+end stage              ``u_merge_end``                  1,566        494.0 to 615.8   39%
 =====================  ===============================  ===========  ===============  ========
 
-Areas are the first layout's at placement, and the merge stages are estimates until the new merge is synthesized. A
-lane's ``out_`` and ``done_`` pins lie between 98 and 170 um from its west edge (``load_`` pins between 20 and 82 um),
-so column stages 0 and 1 are centred on the middle of those pins, 134.4 um into their lanes. Column stage 2 stands 50
-um west of that point to leave the east end to the combine and the end stage. The dispatcher stands at the east end of
-the scanner, west of the load pins of the middle and east columns. The reset synchronizers are fixed beside the ports
-that they gate.
+Areas are those of run ``top_r5`` after global placement. A lane's ``out_`` and ``done_`` pins lie between 98 and 170
+um from its west edge (``load_`` pins between 20 and 82 um), so each column stage is centred on the middle of those
+pins, 131.96 um into the lanes of the west and middle columns and 131.96 um from the east edge of the mirrored east
+column. The combine stands west of column stage 2 and the end stage takes the spine from there to the east edge. The
+dispatcher stands at the east end of the scanner, west of the load pins of the middle and east columns. The reset
+synchronizers are fixed beside the ports that they gate.
 
 Clock tree and power
 --------------------
@@ -517,8 +517,10 @@ The lane constrains every port except ``clk`` with an external delay of 650 ps, 
 from the mean clock arrival at its registers, and a minimum delay of 0. An output then has 1,176 - 35 - 650 = 491 ps
 inside the lane for its clock-to-output and port buffer (about 125 ps), and 650 ps in the top for the wire, the setup
 and the skew (about 335 ps). An input has 650 ps in the top for the launching flop, its buffer, the wire and the skew
-(about 405 ps), and 491 ps in the lane for the input buffer and the setup (about 100 ps). The tighter side, the top's
-share of an input path, keeps about 245 ps for detours around the lanes and a second repeater. The scan ports share
+(about 405 ps), and 491 ps in the lane for the input buffer and the setup (about 100 ps). The tighter side is the
+top's share of an input path. In the placed ``top_r5`` the farthest load words (to lanes 2 and 5, about 505 um from
+the dispatcher and 619 um as buffered) arrive about 702 ps after the mean register arrival, 50 ps over the top's
+share, and meet setup only because the lane's own path from those pins takes far less than its 491 ps (+232 ps flat). The scan ports share
 these budgets, since the chains pass from lane to lane over the same kind of wire. In the shift mode every lane port
 is at 20% of the 10 ns period, 2 ns, as at the top.
 

@@ -67,6 +67,58 @@ buffers, 39 minutes), and then 1,349 setup misses, the worst -642.8 ps at ``u_me
 paths into the combine and the scanner next. After 900 rounds of setup repair the worst
 path was -188.2 ps, into ``u_combine/u_streams``, and the run was stopped there.
 
+``top_r5``: the spine widened
+-----------------------------
+
+The overflowing cells of ``top_r2b`` and ``top_r3`` lay where each column stage takes two lanes' beats and records
+(about 840 pins) out of the lane edges into flops within 50 um, and between the combine and the end stage. The spine
+was therefore widened from 23.76 to 34.56 um, which gives those stages 50% more rows and M2 to M4 tracks, and the 2:1
+outline was kept by widening the west and east margins to about 16 um (616.896 by 308.34 um). The top's own flops are
+now stitched a clock branch at a time, since chains in strips along the whole spine crossed between branches at
+almost every hop.
+
+Run ``top_r5`` went from synthesis to GDS with the lane of ``lane_r7``:
+
+- Hold buffers after the tree fell from 4,267 to 490, and the tree's step from 20 to 8 minutes.
+- Global routing needed 10 of its extra rounds for one-track overflows beside the combine (x = 433 um, on the M8
+  stack band of the spine's centre line), and ended with no overflow and 706,495 um of wire in 2.5 minutes, against
+  41 rounds, 84 minutes and 915,088 um in ``top_r3``. The repair after it took 33 s for slew and found 41 setup
+  misses, all but one mended.
+- Detailed routing converged to 0 violations in 5 iterations (19,276 after the first), with 630,986 um of wire.
+
+The one setup miss left after global routing (-20.4 ps at ``g_column[2].u_column/u_stage.out_beat[264]/SI``) came
+from the stitch: the placer's buffers on the input of each row-end lockup latch still led to the latch's old place
+beside ``scan_out`` at the west edge, up to 1 mm round, so the latch borrowed nearly all of its half cycle. The stitch
+now takes those buffers off as well (review R22).
+
+Sign-off's timing and layout checks on ``top_r5`` (``--only``, the routed database copied into ``base``)::
+
+    fail setup/func/SS: -0.060793 ns (at least 0), u_merge_end/g_entry[0].error_q[2]$_DFF_P_/QN to u_merge_end/u_stage.out_beat[6]$_DFF_P_/D; 41 of 16280 endpoints miss
+    fail hold/func/FF: -0.013795 ns (at least 0), g_column[1].u_column/u_stage.out_beat[110]$_DFF_P_/QN to g_column[2].u_column/u_stage.spare_beat[110]$_DFF_P_/D; 133 of 16273 endpoints miss
+    fail slew/func/SS: 52 pins over; worst u_regs/stat_q[2][3]$_DFF_P_/D 0.8293 ns (at most 0.32)
+    fail drop/VSS: 7.7331 % (at most 2.5), 54.1 mV at g_lane[5].u_lane (507.804, 237.324)
+    fail drop/VDD: 9.0159 % (at most 2.5), 63.1 mV at g_lane[2].u_lane (507.612, 71.01)
+
+``equiv``, ``crossings``, ``placement``, ``macros``, ``grid``, ``routing``, ``lvs``, ``size``, ``corners`` and
+``parasitics`` passed. ``structure`` failed only on ``m_axis_tuser[23:21]``, which are reserved and tied to 0 and are
+now listed with their reason.
+
+The slew misses are of two kinds. The nets from the lanes' reserved status bit and from ``test_mode`` stand under
+case analysis, so repair leaves them alone, and the bit's net reaches 829 ps; it must be buffered in A0, since it is
+live in A1, which can add no cell. The rest, scan enables in the scanner and a few long nets at 320 to 363 ps, carry
+more slew on their routed wires than global routing estimated. The setup misses are the end stage's CRC compare into
+the egress register, and the hold misses functional hops between column stages whose routed wires are shorter than
+estimated.
+
+Fix: a repair stage on the routed database, ``flow/common/route_eco.tcl`` (``make top-eco``). It reads the
+layout's own extraction for both corners, repairs slew (with the case on ``test_mode`` and the status bit lifted),
+setup and hold, legalizes only the new and resized cells, takes the wires off every net whose pins changed or moved,
+and routes again on incremental global routes. On ``top_r5`` it read -60.8 ps and -13.8 ps at its start, exactly
+sign-off's figures, put in 63 slew buffers, mended 39 of the 40 setup misses by resizing (the last is the stitch's
+scan input above) and put in 525 hold buffers.
+
+The drop is not repaired by this stage. It is recorded under Open.
+
 Open
 ----
 

@@ -54,6 +54,11 @@ what = "latch"
 names = ["g_lane_scan[*].g_row_next.u_lockup.q*", "g_row_end[*].u_lockup.q*", "u_register_lockup.q*"]
 reason = "the scan lockup latches where a chain passes to another branch of the clock tree: between lanes, from the last lane to the top's own flops, and from the register-domain flops to the core part of chain 15"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]"]
+reason = "tuser[23:21] are reserved and 0 on every beat, as the interface specification states, so synthesis drives them from ties"
+
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -114,9 +114,6 @@ export TNS_END_PERCENT = 100
 # global_route_pre.tcl); timing is repaired after global routing at both
 # corners
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
-# A few single-edge overflows at the column stages took 11 extra rounds and
-# 23% more wire in detours (top_r3); they are left to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1
 

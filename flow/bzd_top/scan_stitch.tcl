@@ -1,6 +1,6 @@
 # the RTL runs each top chain through one chain of every lane in its row, with
 # lockup latches between lanes and behind the last lane; the top's own core
-# flops are stitched behind those latches, in strips by x from east to west,
+# flops are stitched behind those latches a clock branch at a time,
 # and chain 15 starts with the register-domain flops ahead of the RTL's gate
 # and lockup latch in front of its first lane
 set block [ord::get_db_block]
@@ -227,6 +227,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous [[$driver findITerm Q] getNet]
     $driver setLocation {*}[[lindex $strip 0 2] getLocation]
+
+    # The placer's repair buffers on the latch's input still lead to the
+    # latch's old place at the west edge, up to 1 mm round (top_r5, where the
+    # latch then borrowed nearly all of its half cycle), so they go too and
+    # the lane pin drives the latch directly until repair buffers it again.
+    set latch_input [$driver findITerm D]
+    set net [$latch_input getNet]
+    set input_buffers {}
+    while {[llength [$net getITerms]] == 2} {
+      set source ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getInst]
+        }
+      }
+      if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+        break
+      }
+      lappend input_buffers $source
+      set net [[$source findITerm A] getNet]
+    }
+    if {[llength $input_buffers]} {
+      $latch_input connect $net
+      foreach input_buffer $input_buffers {
+        set output [[$input_buffer findITerm Y] getNet]
+        odb::dbInst_destroy $input_buffer
+        if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+          odb::dbNet_destroy $output
+        }
+      }
+    }
   }
   foreach entry $strip {
     set inst [lindex $entry 2]
