@@ -48,8 +48,9 @@ a1-xor-negative:
 
 # The A1 layouts are made on the A0 databases. Each level's patched RTL is synthesized with its own flow
 # configuration, spare_patch.py compares that netlist with the A0 layout's and maps what differs onto free spare cells
-# of A0, and eco_route.tcl wires them and routes the signal nets again. The flow's final report and GDS steps then run
-# on the result as FLOW_VARIANT a1. The top reads the A1 lane's views, so a1-lane comes first.
+# of A0, and eco_route.tcl wires them and routes the touched nets alone, which keeps every other wire and every VIA12
+# of A0. The flow's final report and GDS steps then run on the result as FLOW_VARIANT a1. The top reads the A1 lane's
+# views, so a1-lane comes first.
 A1_WORK ?= $(A1_DIR)/flow
 A1_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*)
 A1_LANE_RESULTS = $(abspath $(A1_WORK))/bzd_lane/results/asap7/bzd_lane/a1
@@ -119,9 +120,11 @@ a1-top-synth: $(A1_STAMP)
 	mkdir -p $(A1_DIR)/bzd_top
 	cp $(A1_TOP_RESULTS)/1_2_yosys.v $(A1_DIR)/bzd_top/1_2_yosys.v
 
+# The end stage's terms that A1 changes as a whole (eco/a1_select.py) are moved before the search, which then has
+# only accepted_kind[0] left.
 a1-top-patch: a1-top-synth
 	$(call a1_patch,$(A1_TOP_RESULTS),$(A1_TOP_BASE),bzd_top,$(LANE_RESULTS)/bzd_lane_slow.lib,\
-	  $(A1_LANE_VIEWS)/bzd_lane_slow.lib,$(ORFS_A1_TOP),--scope u_merge_end/)
+	  $(A1_LANE_VIEWS)/bzd_lane_slow.lib,$(ORFS_A1_TOP),--scope u_merge_end/ --select eco/a1_select.py)
 
 a1-top: a1-top-patch
 	$(ORFS_A1_TOP) do-6_report do-gds
