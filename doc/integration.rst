@@ -85,14 +85,14 @@ Supply, bumps and static drop
 -----------------------------
 
 The macro has one supply domain, ``VDD`` and ``VSS``, whose pins are its M9 straps. The grid has M1 and M2 rails, M5
-straps at 5.4 um over the spine, channels and margins, horizontal M8 pairs every 20 um, and vertical M9 pairs 1.6 um
-wide, one in every lane channel and seven more over each lane. The lanes' own M5 grid is joined to the M8 straps by via
-stacks.
+straps at 5.4 um over the spine, channels and margins, horizontal M8 pairs about every 6.9 um over the lane rows with a
+band of narrow straps on each row's pin middle, and vertical M9 pairs 1.9 um wide, 32 to a lane pitch. The lanes' own
+M5 grid is joined to the M8 straps by via stacks.
 
 Supply enters from bumps placed by the chip over the macro. Each rail has its own array at a pitch of 50 um, with the
 ``VSS`` array shifted by half a pitch in x and in y. Every bump column stands on the M9 strap of its rail nearest to
-the 50 um step, and the first row of ``VDD`` pads is centred 8 um above the core's south edge. That gives twelve
-columns and six rows of 16 um pads for each rail. ``scripts/bump_sources.tcl`` derives the positions from the top's
+the 50 um step, and the first row of ``VDD`` pads is centred 8 um above the core's south edge. That gives thirteen
+columns of ``VDD`` pads and twelve of ``VSS``, each in six rows of 16 um pads. ``scripts/bump_sources.tcl`` derives the positions from the top's
 floorplan, and ``signoff/bzd_top_bumps.toml`` lists them as five feed points along the strap under each pad. The drop
 figures hold only for bumps at those positions.
 

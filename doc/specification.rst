@@ -281,11 +281,21 @@ Top grid
 
 The top grid is shaped so that the spine keeps its M6 and M7 tracks. Rails on M1 and M2 are fed by M5 straps at the
 lane's pitch (0.12 um wide, VDD and VSS 0.072 um apart, a pair every 5.4 um) over the spine, the channels and the
-margins, stacked down to M2 through M3 and M4 as in the lane. Horizontal M8 pairs (1.6 um straps, 1.6 um apart, a pair
-every 20 um) cross the whole core, one of them on the spine's centre line, and narrower pairs (0.8 um) run along the
-south and north margins. Vertical M9 pairs (1.6 um) stand in every channel and seven more over each lane, and carry the
-bump feed points. Over the lanes the M8 straps are stacked down to the lanes' M5 pins. The spine is fed only through
-its own M5 straps and the one M8 pair on its centre line, so no stack from M9 or M8 reaches its rows anywhere else.
+margins, stacked down to M2 through M3 and M4 as in the lane. Horizontal M8 pairs (1.9 um straps, 1.0 um apart, about
+every 6.9 um) cross the lane rows, and one pair lies on the spine's centre line. Narrower pairs (0.8 um) run along the
+south and north margins. On each lane row's pin middle the pairs give way to a band of eleven 0.48 um straps, 0.12 um
+apart, alternating the rails with a VDD strap on the middle line. Vertical M9 pairs (1.9 um straps, 1.0 um apart, 32 to
+a lane pitch of 199 um, one centred on each channel) carry the bump feed points. Over the lanes every M8 strap is
+stacked down to the lanes' M5 pins. The spine is fed only through its own M5 straps and the one M8 pair on its centre
+line, so no stack from M9 or M8 reaches its rows anywhere else.
+
+Sign-off's drop analysis draws each lane's current from the middle of each of the lane's M5 supply pins. With M8 pairs
+every 20 um and seven M9 pairs over each lane (run ``top_r5``), the stacks nearest that line stood 1.6 to 4.8 um
+away, and each pin's 2.6 mA ran along 0.12 um of M5 to them. The drop read 9.02% on VDD and 7.73% on VSS. With M5
+made ideal, the same grid read 9.2 mV. With M8, V8 and M9 made ideal, it still read 42.0 mV. The dense pairs and the
+band at the pin middles read 1.81% and 1.67% on a copy of that layout. The analysis at each level sees neither the
+other level's grid nor the current along the lane pins between stacks, which is about 0.5 mV with a stack every 6.9
+um.
 
 The stacks through M6 and M7 are kept within the kit's rules. Cuts of V5 to V7 stand 78 nm apart and of V8 120 nm, for
 the deck's spacing of 45 and 57 nm. A stack to a lane keeps to seven cuts across its M8 strap, so that its M6 landing

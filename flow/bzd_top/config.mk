@@ -55,10 +55,13 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-# strap width, spacing and pitch: M5 as in the lane, M8 and M9 pairs
+# strap width, spacing and pitch: M5 as in the lane, M8 pairs; the M8 bands'
+# width, spacing and VDD straps on each side of the middle; M9 pairs as
+# width, spacing and pairs per lane pitch
 export PDN_M5_STRAP = 0.12 0.072 5.4 0.3
-export PDN_M8_STRAP = 1.6 1.6 20.0
-export PDN_M9_STRAP = 1.6 1.6
+export PDN_M8_STRAP = 1.9 1.0 7.0
+export PDN_M8_BAND = 0.48 0.12 2
+export PDN_M9_STRAP = 1.9 1.0 32
 
 # signals on M2 to M7, M8 and M9 carry only supply
 export MIN_ROUTING_LAYER = M2
