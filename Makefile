@@ -14,7 +14,7 @@ LANE_WORK := $(CURDIR)/build/bzd_lane
 TOP_WORK := $(CURDIR)/build/bzd_top
 LANE_RESULTS := $(LANE_WORK)/results/asap7/bzd_lane/base
 TOP_RESULTS := $(TOP_WORK)/results/asap7/bzd_top/base
-TOP_ROUTED ?= $(TOP_WORK)/results/asap7/bzd_top/route
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/bzd_top/eco
 TOP_CI_RESULTS := $(TOP_WORK)/results/asap7/bzd_top/ci
 LANE_PLACED_VIEWS := $(LANE_WORK)/placed_views
 TOP_VIEWS := $(CURDIR)/build/views
@@ -85,18 +85,17 @@ lane-views:
 	    VIEW_TYPICAL_MACROS="$(RAM_LIBS)" || exit 1; \
 	done
 
-# The top is laid out as FLOW_VARIANT route, and the repair on its routed database (flow/common/route_eco.tcl), with
-# the layout's own extraction, writes the final top in base.
 top: lane
-	$(ORFS_TOP) FLOW_VARIANT=route finish
-	$(MAKE) top-eco
+	$(ORFS_TOP) finish
 
+# Repair on the routed top with the layout's own extraction (flow/common/route_eco.tcl), written as FLOW_VARIANT eco.
+# It is not yet part of the sign-off path: on top_r7 its detailed routing stopped converging (runs/top_closure.rst).
 top-eco:
-	mkdir -p $(TOP_RESULTS)
-	for file in 1_2_yosys.v 1_synth.sdc 5_route.sdc; do cp $(TOP_ROUTED)/$$file $(TOP_RESULTS)/ || exit 1; done
-	for suffix in odb sdc spef; do cp $(TOP_ROUTED)/6_final.$$suffix $(TOP_RESULTS)/eco_in.$$suffix || exit 1; done
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_TOP) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(TOP_ECO_RESULTS)
+	for file in 1_2_yosys.v 1_synth.sdc 5_route.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/ || exit 1; done
+	for suffix in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/eco_in.$$suffix || exit 1; done
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # hand-off views of the top
 views: top
@@ -126,9 +125,9 @@ signoff: clean
 
 # feed points of the top's bumps for sign-off's drop analysis, from the top's floorplan
 bumps:
-	$(ORFS_TOP) FLOW_VARIANT=route $(TOP_ROUTED)/2_floorplan.odb
-	$(ORFS_TOP) FLOW_VARIANT=route run RUN_SCRIPT=$(CURDIR)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bumps \
-	  BUMP_ODB=$(TOP_ROUTED)/2_floorplan.odb BUMP_TOML=$(CURDIR)/signoff/bzd_top_bumps.toml
+	$(ORFS_TOP) $(TOP_RESULTS)/2_floorplan.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bumps \
+	  BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=$(CURDIR)/signoff/bzd_top_bumps.toml
 
 # the project's own simulations: the scan shift through every chain of the final netlists, and the four-state reset
 # check, whose RTL runs (with a deliberately broken run each) join CI

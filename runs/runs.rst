@@ -25,6 +25,11 @@ top_r1                     bb5eb6e       global route    -727.4 ps    -         
 top_r2                     bb5eb6e       global route    -39.6 ps     -          +10.0 ps    14        not routed  -
 top_r2b                    bb5eb6e       global route    -            -          -           22        not routed  -
 top_r3                     bb5eb6e       global route    -188.2 ps    -          -           0         not routed  -
+top_r5                     bb5eb6e       GDS             -60.8 ps     -0.387 ns  -13.8 ps    0         0           5,952 um2
+top_r5_repair              bb5eb6e       GDS             -198.5 ps    -0.746 ns  +7.9 ps     -         0           -
+top_r7                     bb5eb6e       GDS             -62.5 ps     -1.287 ns  -7.6 ps     0         0           5,932 um2
+top_r7_repair              bb5eb6e       detailed route  -            -          -           -         1,574       -
+top_r8                     bb5eb6e       detailed route  0            0          +9.8 ps     0         0           -
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -35,7 +40,9 @@ the sign-off command's. ``top_merge_a`` was stopped in its 14th global-routing r
 round 10. ``top_stitch_trial`` is a global placement with the new stitch, whose setup figure is the worst path from a
 row-end lockup latch with ideal clocks. ``top_r1`` to ``top_r4`` are recorded in ``top_closure``: their setup figure
 is the flow's after global routing (``top_r3``: after 900 rounds of repair, stopped), or after the tree where global
-routing failed, and their hold figure the flow's after the tree.
+routing failed, and their hold figure the flow's after the tree. ``top_r5`` and ``top_r7`` (``runs/top_closure.rst``) carry sign-off's figures at
+its worst corner, ``top_r5_repair`` the flow's final report after the repair stage, ``top_r7_repair`` the router's
+count when the stage was stopped, and ``top_r8`` the flow's figures after global routing.
 
 Each run of the first full pass that decided something has a record beside this table: ``lane_first_layout`` (the outline is too small for
 52%), ``lane_new_outline`` (the resized lane), ``top_first_placement`` (the egress reset gate), ``first_synthesis``

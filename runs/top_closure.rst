@@ -119,14 +119,82 @@ scan input above) and put in 525 hold buffers.
 
 The drop is not repaired by this stage. It is recorded under Open.
 
+``top_r7``: the first routed top
+--------------------------------
+
+``top_r7`` is ``top_r5`` from global placement with the stitch fix of R22 and without ``-allow_congestion``. The
+latch inputs no longer detour, and the flow's setup after the tree's repair met with no miss left. Global routing
+needed extra rounds again and ended with no overflow and 697,531 um of wire. Repair after it met setup and left hold
+at +9.9 ps. Detailed routing converged to 0 violations in 7 iterations (18,128 after the first), with 623,865 um of
+wire.
+
+Sign-off on ``top_r7`` (``--only`` runs of every check but the bench, coverage and mutants, which CI runs; the
+routed database in ``base``)::
+
+    fail setup/func/SS: -0.062451 ns (at least 0), u_merge_end/entry_last[0]$_SDFFE_PN0P_/QN to u_merge_end/u_stage.out_beat[6]$_DFF_P_/D; 103 of 16280 endpoints miss, by 1.287 ns in all
+    fail hold/func/FF: -0.007596 ns (at least 0), g_column[1].u_column/u_stage.out_beat[266]$_DFF_P_/QN to g_column[2].u_column/u_stage.spare_beat[266]$_DFF_P_/D; 7 of 16273 endpoints miss
+    fail slew/func/SS: 22 pins over; worst u_regs/stat_q[2][3]$_DFF_P_/D 0.8108 ns (at most 0.32)
+    slew/func/TT 120.43 ps (at most 60), spare_g06_flop0/CLK; 15 of 7815 pins over
+    fail drop/VDD: 9.0159 % (at most 2.5), 63.1 mV at g_lane[2].u_lane (507.612, 71.01)
+
+``equiv``, ``rtl``, ``gatesim``, ``structure``, ``crossings``, ``placement``, ``macros``, ``grid``, ``routing``,
+``lvs``, ``power``, ``corners``, ``parasitics``, ``sdc``, ``constrained``, ``exceptions``, ``size`` and ``levels``
+passed. Clock insertion at SS was 541 ps (mean arrival at the core registers), port skew 45 ps. The design holds
+247,930 cells at all levels, against the estimate of about 240,000.
+
+The repair stage on the routed top
+----------------------------------
+
+On ``top_r5`` the stage routed its 1,234 touched nets to 0 violations in 38 minutes on four threads, but its slew
+repair used ``HB1xp67`` cells, which the flow bars, since the stage did not apply the flow's ``DONT_USE_CELLS``; the
+final report then read -198.5 ps. The stage now applies the list.
+
+On ``top_r7`` the repair put in 66 slew buffers, met setup by resizing 38 cells and put in 292 hold buffers. Its
+detailed routing then stopped twice on a pin without an access point next to a new cell::
+
+    [ERROR DRT-1231] Pin g_column\[2\].u_column/u_stage.spare_beat\[297\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_combine/g_entry\[2\].crc_q\[15\]$_DFF_P_/SE does not have access point
+
+The stage takes the wires off every net of such a cell and routes again, and the third try ran through. It did not
+converge: 4,832 violations after the first iteration and 1,574 from the fourth to the 64th, 1,155 of them shorts, the
+most between the repaired scan inputs of lane 0 (``net11215`` and ``net11218``) along one M3 track at x = 16.49 um,
+just inside the lane's west edge. The stage was stopped there, the top of this pass is ``top_r7`` as routed by the
+flow, and ``make top-eco`` is kept outside the sign-off path until the cause is found.
+
+Own checks on ``top_r7``: SLVT 20.3% of cells (limit 25%), spare cells 3.47% with 24.2 um of reach and every spare
+flop on a register leaf and a chain, channels 12.000 and 11.976 um. The flat clock check (both levels' netlists and
+sign-off's extraction) failed at SS::
+
+    earliest 532.0 ps at g_column[1].u_column/u_stage.out_beat[175]$_DFF_P_/CLK
+    latest 652.2 ps at u_merge_end/u_stage.spare_beat[136]$_DFF_P_/CLK
+    FAIL clock_insertion top SS 652.2 ps (limit 595 ps)
+    FAIL clock_skew top SS 120.2 ps (limit 100 ps)
+
+At FF it passed (475.0 ps, 96.3 ps). The end stage's gated branches, which the tree's balance step brought to 492 ps
+on placement estimates, arrive about 100 ps after the other registers on the routed wires. Flat timing agreed with
+sign-off (setup -62.5 ps at SS, hold -7.6 ps at FF). The top's 16 chains trace through every lane
+(3,374 to 3,427 flops each) once the tracer follows up to 40 repeaters, since chain 0 ends 600 um from its
+``scan_out`` pin behind 15.
+
+``top_r8``: the new grid
+------------------------
+
+The drop on ``top_r5`` and ``top_r7`` is where the analysis draws each lane's current, the middle of each of its M5
+pins, with the nearest stacks 1.6 to 4.8 um away (specification, Top grid). The grid now has M8 pairs every 6.9 um
+over the lane rows, a band of narrow M8 straps on each row's pin middle and 32 M9 pairs a lane pitch; on a copy of
+``top_r5`` sign-off's drop check read 1.81% on VDD and 1.67% on VSS. ``top_r8`` is ``top_r7`` from the floorplan on
+that grid: global routing ended with no overflow (697,113 um), setup met and hold +9.8 ps after its repair, and
+detailed routing converged to 0 violations in 8 iterations (18,583 after the first, 623,489 um of wire). Its final
+report, sign-off and drop were not yet run when this record was written.
+
 Open
 ----
 
-The top is not routed in detail. What these runs leave for the next:
-
-- The slew limit adds buffers on the spine, and global routing converges only after 41 rounds, with 23% more wire
-  than ``top_r1``. The last overflowing cells lie at the column stages, where the stages' regions put their cells
-  over the spine's narrowest tracks.
-- Hold repair takes over 4,000 buffers for scan inputs whose clocks differ by up to 50 ps between the end stage and
-  the flops ahead of them in the chains. Balancing the end stage's gated branches, or stitching by clock branch, is
-  the fix at its cause.
+- ``top_r7`` misses setup by 62.5 ps at the end stage's CRC compare and hold by 7.6 ps on seven column hops, and
+  carries 22 slew misses, the worst on the nets of the lanes' reserved status bit, which the flow leaves alone under
+  case analysis. The repair stage that mended them on ``top_r5`` did not converge in detailed routing on ``top_r7``.
+- Spare flops joined to distant clock leaves after the tree reach 120 ps of clock slew at TT.
+- The end stage's gated clock branches arrive about 100 ps late on the routed top, which breaks the flat insertion
+  (652.2 ps) and skew (120.2 ps) limits at SS. The balance step must read routed or global-route parasitics, or the
+  end stage's gates must sit higher in the tree.
+- The drop fix is in the flow and ``top_r8`` routes clean on it, but its drop is not yet measured on a routed top.

@@ -102,8 +102,40 @@ puts "eco: [dict size $touched] nets to route again"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 source_step_tcl PRE DETAIL_ROUTE
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1
+
+# The router computes pin access with every kept wire in place, and can find
+# none for an untouched pin beside a new cell (DRT-1231, on a scan enable pin
+# in top_r7). The wires of every net on that pin's cell then go as well, and
+# routing starts again.
+set route_log $::env(REPORTS_DIR)/eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $route_log
+  set route [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
+  set failed [catch {tee -file $route_log $route} message]
+  if {!$failed} {
+    break
+  }
+  set stream [open $route_log]
+  set text [read $stream]
+  close $stream
+  if {$attempt >= 10 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> inst_name]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name for the pin without access"
+  }
+  set opened 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr opened
+    }
+  }
+  puts "eco: $inst_name has a pin without access, so the wires of its $opened nets go too (attempt $attempt)"
+}
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }

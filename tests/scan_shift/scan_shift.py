@@ -24,7 +24,8 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 GATE = re.compile(r"^(N?)AND2x\w+_ASAP7_75t_\w+$")
 TEST_PORTS = ("scan_en", "test_mode")
-SEARCH_DEPTH = 12
+# the top's chain 0 ends 600 um from its scan_out pin, behind 15 repeaters
+SEARCH_DEPTH = 40
 
 
 class CheckFailed(Exception):
