@@ -29,7 +29,7 @@ top_r5                     bb5eb6e       GDS             -60.8 ps     -0.387 ns 
 top_r5_repair              bb5eb6e       GDS             -198.5 ps    -0.746 ns  +7.9 ps     -         0           -
 top_r7                     bb5eb6e       GDS             -62.5 ps     -1.287 ns  -7.6 ps     0         0           5,932 um2
 top_r7_repair              bb5eb6e       detailed route  -            -          -           -         1,574       -
-top_r8                     bb5eb6e       detailed route  0            0          +9.8 ps     0         0           -
+top_r8                     bb5eb6e       GDS             -28.8 ps     -0.112 ns  -7.5 ps     0         0           -
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -42,7 +42,7 @@ row-end lockup latch with ideal clocks. ``top_r1`` to ``top_r4`` are recorded in
 is the flow's after global routing (``top_r3``: after 900 rounds of repair, stopped), or after the tree where global
 routing failed, and their hold figure the flow's after the tree. ``top_r5`` and ``top_r7`` (``runs/top_closure.rst``) carry sign-off's figures at
 its worst corner, ``top_r5_repair`` the flow's final report after the repair stage, ``top_r7_repair`` the router's
-count when the stage was stopped, and ``top_r8`` the flow's figures after global routing.
+count when the stage was stopped. The DRC column of ``top_r5``, ``top_r7`` and ``top_r8`` is the router's count.
 
 Each run of the first full pass that decided something has a record beside this table: ``lane_first_layout`` (the outline is too small for
 52%), ``lane_new_outline`` (the resized lane), ``top_first_placement`` (the egress reset gate), ``first_synthesis``

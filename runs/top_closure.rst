@@ -184,8 +184,17 @@ pins, with the nearest stacks 1.6 to 4.8 um away (specification, Top grid). The 
 over the lane rows, a band of narrow M8 straps on each row's pin middle and 32 M9 pairs a lane pitch; on a copy of
 ``top_r5`` sign-off's drop check read 1.81% on VDD and 1.67% on VSS. ``top_r8`` is ``top_r7`` from the floorplan on
 that grid: global routing ended with no overflow (697,113 um), setup met and hold +9.8 ps after its repair, and
-detailed routing converged to 0 violations in 8 iterations (18,583 after the first, 623,489 um of wire). Its final
-report, sign-off and drop were not yet run when this record was written.
+detailed routing converged to 0 violations in 8 iterations (18,583 after the first, 623,489 um of wire). Sign-off's
+drop check on it (``--only``)::
+
+    build/signoff/top_r8_check/ir/VDD.log: Worstcase IR drop: 1.26e-02 V   Percentage drop: 1.81 %
+    build/signoff/top_r8_check/ir/VSS.log: Worstcase IR drop: 1.17e-02 V   Percentage drop: 1.67 %
+
+Its timing improved on ``top_r7`` by chance of placement, not by design: setup -28.8 ps on 9 endpoints (the same CRC
+compare), hold -7.5 ps at FF on 45 (ingress inputs of the scanner and column hops), and 14 slew misses, the worst 710
+ps on the reserved status bit's net. ``equiv``, ``structure``, ``grid``, ``macros``, ``crossings``, ``placement``,
+``size``, ``corners`` and ``parasitics`` passed on it. DRC, the flat checks, the scan shift and the four-state run
+were not run on it in this pass.
 
 Open
 ----
@@ -197,4 +206,4 @@ Open
 - The end stage's gated clock branches arrive about 100 ps late on the routed top, which breaks the flat insertion
   (652.2 ps) and skew (120.2 ps) limits at SS. The balance step must read routed or global-route parasitics, or the
   end stage's gates must sit higher in the tree.
-- The drop fix is in the flow and ``top_r8`` routes clean on it, but its drop is not yet measured on a routed top.
+- ``top_r8`` misses setup by 28.8 ps and hold by 7.5 ps, with 14 slew misses; its DRC and flat checks are not run.
