@@ -457,12 +457,13 @@ wire, and the nearer columns are matched by wire, not by extra buffers, so that 
 The trunk's buffers are SLVT x16f, since at single width the LVT trunk reached the lane pins about 330 ps after
 ``core_clk`` at SS against the 290 ps budget, and the kit's M6 and M7 width table offers no double width that the
 router keeps. Five times the minimum width, which the tables allow, was tried on run ``top_r10``: the router drew
-those nets in short steps on M2 and M3 with 2.5 times the resistance, so the repair stage takes the rule off and
-routes the trunk at minimum width again. Repeaters are spaced from the wire's resistance and capacitance: the delay of a repeated line is least
+those nets in short steps on M2 and M3 with 2.5 times the resistance, so the trunk is drawn at minimum width. Repeaters are spaced from the wire's resistance and capacitance: the delay of a repeated line is least
 where the wire delay of one stage, 0.38 rcL\ :sup:`2`, equals the buffer's own delay with its input load, which gives
 about 165 um on single-width M7 for a x16f buffer at SS.
 
-The top's registers hang on their own roots at each column tap, one for the flops and one for the clock gates, and the
+The top's registers hang on their own roots at each column tap, one for the flops and one for the clock gates, each
+an LVT x12f buffer like the tree builder's own (a BUFx4 shared gate root took 134 ps on its routed net on run
+``top_r10_repair``), and the
 tree builder builds only the trees below those roots and below each gate (``clock_tree_synthesis -clk_nets``). A gate
 of 200 registers or more (the column stages' and end stage's beat registers and the scanner's advance gate) gets a
 root of its own beside it, fed straight from the column's branch. Behind the shared gate root such a gate sat below
@@ -474,7 +475,11 @@ or the flops behind one gate) is brought to the lanes' mean register arrival, th
 of the lane's shortest and longest clock paths from its slow view, by BUFx2 delay buffers in front of the group's root.
 The groups are balanced again by the repair stage on the routed top, on the layout's own extraction, since placement
 estimates left them 122 ps apart after routing where they stood within 13 ps when the tree was built (run
-``top_r10``). The trunk's cells and nets are marked ``dont_touch``, and the tree builder runs without
+``top_r10``). The stage keeps the routed wires of every clock net whose pins it did not change, since routing every
+clock net again on ``top_r10`` moved the groups it had just balanced, and setup then missed by 47.7 ps where the
+repair had met it. Before balancing, it moves any register farther than 40 um from its leaf driver to the nearest
+leaf of the same root: the tree builder put some row-end lockup latches on leaves whose driver stood up to 98 um
+away, with 82.8 ps of clock slew at TT against 60 ps. The trunk's cells and nets are marked ``dont_touch``, and the tree builder runs without
 ``-repair_clock_nets``, which would otherwise buffer the trunk's long nets again. The spare flops leave the clock net before the tree is built and
 join the register leaf nearest to them afterwards.
 
@@ -588,7 +593,9 @@ placed after global placement by a greedy cover of the rows' free area with a re
 kind. The sets are shared out evenly over the groups until the share reaches 3.6% at placement in the lane and 4.5%
 at the top, which the tree and timing repair dilute to between 3 and 4%. In the lane the spare flops are sinks of the
 tree like any other flop. At the top they leave the clock net before the tree is built and join the leaf of the
-nearest ``core_clk`` register afterwards, gated or not. The stitch puts them in a chain like any other flop. Their data input is
+nearest ungated ``core_clk`` register afterwards. A spare flop behind a clock gate, with its data input tied, keeps an
+undecided state while the gate is closed, which the equivalence check cannot match (17 such flops on run
+``top_r10_repair``), so only groups within 24 um of an ungated register hold flops. The stitch puts them in a chain like any other flop. Their data input is
 tied low.
 
 Revision A1 changes V1 and the layers above only, with the clock tree frozen, for two changes. The merge holds each

@@ -24,7 +24,8 @@ proc is_buffer {inst} {
 }
 
 # the clock port that a clock net goes back to through buffers and clock gates
-proc clock_source {net} {
+# the port that clocks a net, through buffers, and through clock gates where gates is set; "" otherwise
+proc clock_source {net {gates 1}} {
   for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -41,7 +42,7 @@ proc clock_source {net} {
     set master [[$driver getMaster] getName]
     if {[regexp {^(BUF|HB)} $master]} {
       set net [[$driver findITerm A] getNet]
-    } elseif {[string match ICG* $master]} {
+    } elseif {$gates && [string match ICG* $master]} {
       set net [[$driver findITerm CLK] getNet]
     } else {
       return ""
@@ -318,7 +319,9 @@ set status [catch {
       set rows_found [expr {$rows_found | 2}]
     }
   }
-  # registers on the spare flops' clock, whose leaves a spare flop can join
+  # Registers on the spare flops' clock without a clock gate between, whose leaves a spare flop can join: a spare
+  # flop behind a gate, with its data input tied, keeps an undecided state while the gate is closed, which the
+  # equivalence check cannot match (17 such flops on top_r10_repair).
   set flop_reach 20.0
   set spare_clock ""
   dict for {group members} $groups {
@@ -345,7 +348,7 @@ set status [catch {
     }
     set net [$clock_pin getNet]
     if {![dict exists $sources [$net getName]]} {
-      dict set sources [$net getName] [clock_source $net]
+      dict set sources [$net getName] [clock_source $net 0]
     }
     if {[dict get $sources [$net getName]] eq $spare_clock} {
       set box [$inst getBBox]
@@ -379,7 +382,7 @@ set status [catch {
 
       set clock_pin [pin_of $inst clock]
       set leaf 0
-      if {$clock_pin ne "" && [$clock_pin getNet] ne "NULL"} {
+      if {$clock_pin ne "" && [$clock_pin getNet] ne "NULL" && [clock_source [$clock_pin getNet] 0] ne ""} {
         foreach iterm [[$clock_pin getNet] getITerms] {
           set other [$iterm getInst]
           if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [is_flop $other]
@@ -439,7 +442,7 @@ set status [catch {
         $level [llength $without_flop] [expr {[dict size $groups] - $exempt}] $flop_reach \
         [expr {$spare_clock eq "" ? "no clock" : $spare_clock}] $exempt $beyond_leaf [lrange $without_flop 0 4]]
     report [expr {$flops > 0 && [llength $off_leaf] == 0}] \
-      "spare_clock $level [llength $off_leaf] of $flops spare flops off a leaf that clocks other flops [lrange $off_leaf 0 4]"
+      "spare_clock $level [llength $off_leaf] of $flops spare flops off an ungated leaf that clocks other flops [lrange $off_leaf 0 4]"
     report [expr {$flops > 0 && [llength $off_chain] == 0}] \
       "spare_scan $level [llength $off_chain] of $flops spare flops off a scan chain [lrange $off_chain 0 4]"
     report [expr {$gates > 0 && [llength $untied] == 0}] \

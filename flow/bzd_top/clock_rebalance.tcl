@@ -10,18 +10,84 @@ foreach net [[ord::get_db_block] getNets] {
 if {[llength $::balance_roots] == 0} {
   error "clock rebalance: no register root of the trunk"
 }
+# The tree builder put some row-end lockup latches, which sit beside their first
+# flop, on leaves whose driver stood up to 98 um away (82.8 ps of clock slew at
+# TT on top_r10_repair, against 60 ps). A register farther than
+# CLOCK_LEAF_REACH from its leaf driver moves to the nearest leaf of the same
+# root, which is never behind another clock gate.
+proc rebalance_leaves {net leaves} {
+  upvar $leaves found
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        rebalance_leaves $output found
+      }
+    } elseif {[$iterm isInputSignal] && [$iterm isClocked] && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict set found [$net getName] $net
+    }
+  }
+}
+
+proc rebalance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set reach [expr {$::env(CLOCK_LEAF_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set moved 0
+foreach root $::balance_roots {
+  set leaves [dict create]
+  rebalance_leaves $root leaves
+  set drivers {}
+  dict for {name net} $leaves {
+    set driver [rebalance_driver $net]
+    if {$driver ne "NULL"} {
+      lappend drivers [list $net {*}[$driver getLocation]]
+    }
+  }
+  dict for {name net} $leaves {
+    set driver [rebalance_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![$iterm isClocked] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+        continue
+      }
+      set best $net
+      set best_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      foreach entry $drivers {
+        lassign $entry other other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        puts "clock rebalance: [$inst getName] from [$net getName] to [$best getName],\
+          [format %.1f [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]] um from its driver"
+        incr moved
+      }
+    }
+  }
+}
+puts "clock rebalance: $moved registers moved to a nearer leaf"
+
 set ::balance_routed 1
 set ::balance_prefix clock_rebalance
 source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
-
-# The router drew the trunk's wide nets in short steps on M2 and M3 (about 5 kohm against 2 kohm at minimum width on
-# top_r8), so they are routed again without the wide rule.
-set narrowed 0
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    $net setNonDefaultRule NULL
-    incr narrowed
-  }
-}
-puts "clock rebalance: wide rule taken off $narrowed trunk nets"

@@ -180,27 +180,10 @@ foreach iterm $top_sinks {
   $iterm connect $root
 }
 
-# The trunk's long nets are drawn five times the minimum width, the next
-# width that the layers' width tables allow, with the spacing that such a
-# wire needs. At minimum width the far lane pins were reached 340 ps after
-# core_clk at SS against the 290 ps budget (top_r8), with 50 to 75 ps a stage.
-# The column taps' short nets to the lane pins keep the default rule, since
-# a wide wire cannot enter the lanes' M5 pins.
-set widths {}
-set spacings {}
-foreach {layer width} $::env(CLOCK_TRUNK_WIDTH) {
-  lappend widths $layer $width
-  lappend spacings $layer $::env(CLOCK_TRUNK_SPACING)
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-set wide_nets 0
-foreach net $::trunk_nets {
-  if {$net ni $::trunk_top_roots && ![string match clock_lane_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr wide_nets
-  }
-}
-puts "clock trunk: $wide_nets nets on the wide rule"
+# The trunk's nets keep the default rule. Five times the minimum width, the
+# next width that the layers' width tables allow, was tried on top_r10: the
+# router drew those nets in short M2 and M3 steps (about 5 kohm against 2 kohm
+# at minimum width on top_r8), and the lane pins were reached later.
 
 # legalize the trunk once, then hold it where it is, and keep repair off it
 detailed_placement

@@ -85,11 +85,12 @@ export SPARE_SAMPLE = 3
 export SPARE_STRIDE = 1
 export SPARE_VT = L
 export SPARE_CLOCK_PORT = core_clk
-# flops only in the spine's groups, and only within the spares' reach of a
-# register, whose leaf they join after the tree, gated or not
+# flops only in the spine's groups, and only within the spares' reach of an
+# ungated register, whose leaf they join after the tree (on gated leaves, 17
+# spare flops kept undecided states in the equivalence check of
+# top_r10_repair)
 export SPARE_FLOPS_IN_SPINE = 1
 export SPARE_FLOP_REACH = 24
-export SPARE_CLOCK_LEAF = any
 # half the lane's set, since the narrow margins need many small groups
 export SPARE_KINDS = flop SDFHx1 inv INVx4 buf BUFx4 nand NAND2x2 nor NOR2x2 aoi AOI22x1 oai OAI22x1 xor XOR2x2 nand NAND3x1
 
@@ -104,15 +105,15 @@ export CTS_ARGS = -sink_clustering_enable
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_pre.tcl
 export CTS_HOLD_MACROS = 0
 export POST_CTS_TCL = $(TOP_FLOW)/clock_post.tcl
-# SLVT trunk buffers at the single-width optimum spacing; the kit's width
-# tables allow no double width, so the trunk's long nets are five times the
-# minimum width
+# SLVT trunk buffers at the single-width optimum spacing, on default-rule
+# wires (a wider rule routed worse on top_r10)
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_STAGE = 165
-# trunk wire width by layer, in um, and its spacing
-export CLOCK_TRUNK_WIDTH = M4 0.12 M5 0.12 M6 0.16 M7 0.16
-export CLOCK_TRUNK_SPACING = 0.072
-export CLOCK_TOP_CELL = BUFx4_ASAP7_75t_L
+# Roots of the top's register groups. A BUFx4 shared gate root took 134 ps on
+# its routed net on top_r10_repair and put its groups 107 ps after the rest;
+# an LVT root, like the tree builder's buffers, tracks the tree across
+# corners.
+export CLOCK_TOP_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STEP = 20
 # clock gates of this many registers or more get a root of their own
@@ -136,9 +137,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route_pre.tcl
+# a VIA12 and M2 pad on each spare output, so that a metal-only revision keeps V1 and M1
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/spare_pads.tcl
 
 # repair on the routed layout's extraction (route_eco.tcl), margins in ps,
 # after the register groups are balanced again on that extraction
 export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/clock_rebalance.tcl
+# a register farther than this from its leaf driver, in um, moves to a nearer
+# leaf of the same root
+export CLOCK_LEAF_REACH = 40
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
+# unchanged clock nets keep their routed wires through the stage's routing
+export ECO_KEEP_CLOCK_WIRES = 1

@@ -1,10 +1,9 @@
 # the tree's double-spaced root nets cost the spine tracks, and global
-# routing drops them one net at a time, rerouting in between; the trunk's
-# wide rule stays
+# routing drops them one net at a time, rerouting in between
 set dropped 0
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+  if {$rule ne "NULL"} {
     $net setNonDefaultRule NULL
     incr dropped
   }

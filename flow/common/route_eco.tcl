@@ -25,6 +25,29 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 remove_fillers
 
+# A clock net's pins and their places, to tell after the repair which clock
+# nets it changed
+proc eco_clock_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set keep_clock_wires [expr {[env_var_exists_and_non_empty ECO_KEEP_CLOCK_WIRES] && $::env(ECO_KEEP_CLOCK_WIRES)}]
+set clock_before [dict create]
+if {$keep_clock_wires} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      dict set clock_before [$net getName] [eco_clock_signature $net]
+    }
+  }
+}
+
 # the level's own work on the routed extraction before the repair
 if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
   source $::env(ECO_PRE_REPAIR_TCL)
@@ -70,14 +93,27 @@ foreach inst $held {
 # wires but did not converge on top_r7: the router found no access point for
 # untouched pins beside new cells (DRT-1231), and after 64 iterations 1,574
 # violations remained in the west margin beside lane 0.
+# With ECO_KEEP_CLOCK_WIRES, a clock net whose pins neither changed nor moved
+# keeps its wires, and the detailed router, which reads them as routed, leaves
+# them as they are unless they break a rule: on top_r10 a second routing of
+# every clock net moved the register groups that the stage had just balanced
+# on the routed extraction, and setup missed by 47.7 ps where the repair had
+# met it with 11.4 ps to spare.
 set opened 0
+set kept 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr opened
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  if {$keep_clock_wires && [$net getSigType] eq "CLOCK" && [dict exists $clock_before [$net getName]]
+      && [dict get $clock_before [$net getName]] eq [eco_clock_signature $net]} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr opened
 }
-puts "eco: wires of $opened nets taken off"
+puts "eco: wires of $opened nets taken off, $kept unchanged clock nets keep theirs"
 log_cmd pin_access
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing

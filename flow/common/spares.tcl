@@ -148,11 +148,16 @@ if {[info exists ::env(SPARE_FLOPS_IN_SPINE)] && $::env(SPARE_FLOPS_IN_SPINE)} {
 set flop_sites {}
 if {[info exists ::env(SPARE_FLOP_REACH)] && $::env(SPARE_FLOP_REACH) ne ""} {
   set flop_reach [expr {round($::env(SPARE_FLOP_REACH) * $dbu)}]
+  # Gated registers count only with SPARE_CLOCK_LEAF = any: a spare flop behind a clock gate, with its data
+  # input tied, keeps an undecided state while the gate is closed, and the top's equivalence check failed on 17
+  # such flops (top_r10_repair).
   set spare_clock_nets [list $clock_net]
-  foreach iterm [$clock_net getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
-      lappend spare_clock_nets [[$gate findITerm GCLK] getNet]
+  if {[info exists ::env(SPARE_CLOCK_LEAF)] && $::env(SPARE_CLOCK_LEAF) eq "any"} {
+    foreach iterm [$clock_net getITerms] {
+      set gate [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+        lappend spare_clock_nets [[$gate findITerm GCLK] getNet]
+      }
     }
   }
   foreach net $spare_clock_nets {
