@@ -70,7 +70,7 @@ ORFS_A1_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bzd_top/config.mk WORK_HOME=$
   LANE_LEF=$(A1_LANE_VIEWS)/bzd_lane.lef LANE_SLOW_LIB=$(A1_LANE_VIEWS)/bzd_lane_slow.lib \
   LANE_FAST_LIB=$(A1_LANE_VIEWS)/bzd_lane_fast.lib LANE_GDS=$(A1_LANE_VIEWS)/6_final.gds
 
-.PHONY: a1-lane a1-lane-synth a1-lane-patch a1-lane-views a1-top a1-top-synth a1-top-patch
+.PHONY: a1-lane a1-lane-synth a1-lane-patch a1-lane-views a1-top a1-top-synth a1-top-plan a1-top-patch a1-top-timing
 
 # a netlist flattened with its registers' names, as JSON for spare_patch.py: (netlist, JSON, top, more Liberty)
 define a1_flatten
@@ -78,9 +78,9 @@ define a1_flatten
 	  hierarchy -top $(3); setattr -mod -unset keep_hierarchy; flatten -separator /; opt_clean -purge; write_json $(2)"
 endef
 
-# The A0 database is copied in, its netlist and spares are written out, and the plan of the change is made and
-# applied: (results, A0 results, top, more Liberty of the A0 netlist, more Liberty of the A1 netlist, flow, options)
-define a1_patch
+# The A0 database is copied in, its netlist and spares are written out, and the plan of the change is made:
+# (results, A0 results, top, more Liberty of the A0 netlist, more Liberty of the A1 netlist, flow, options)
+define a1_plan
 	cp $(2)/6_final.odb $(1)/a0_final.odb
 	cp $(2)/6_final.sdc $(1)/a0_final.sdc
 	ECO_BASE_ODB=$(1)/a0_final.odb ECO_DUMP=$(1)/a0_spares.txt ECO_VERILOG=$(1)/a0_final.v \
@@ -90,6 +90,11 @@ define a1_patch
 	$(PYTHON) eco/spare_patch.py --base $(1)/a0_final.json --revised $(1)/a1_synth.json --top $(3) \
 	  --dump $(1)/a0_spares.txt --inserted scan_out $(addprefix --liberty ,$(A1_LIBERTY)) --work $(1)/patch \
 	  --plan $(1)/plan.tcl $(7)
+endef
+
+# the plan, then applied and routed: the arguments of a1_plan
+define a1_patch
+	$(call a1_plan,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
 	$(6) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PLAN=$(1)/plan.tcl
 endef
 
@@ -122,9 +127,22 @@ a1-top-synth: $(A1_STAMP)
 
 # The end stage's terms that A1 changes as a whole (eco/a1_select.py) are moved before the search, which then has
 # only accepted_kind[0] left.
-a1-top-patch: a1-top-synth
-	$(call a1_patch,$(A1_TOP_RESULTS),$(A1_TOP_BASE),bzd_top,$(LANE_RESULTS)/bzd_lane_slow.lib,\
+a1-top-plan: a1-top-synth
+	$(call a1_plan,$(A1_TOP_RESULTS),$(A1_TOP_BASE),bzd_top,$(LANE_RESULTS)/bzd_lane_slow.lib,\
 	  $(A1_LANE_VIEWS)/bzd_lane_slow.lib,$(ORFS_A1_TOP),--scope u_merge_end/ --select eco/a1_select.py)
+
+a1-top-patch: a1-top-plan
+	$(ORFS_A1_TOP) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_PLAN=$(A1_TOP_RESULTS)/plan.tcl
+
+# Setup at the slow corner on placement parasitics, of the A0 top copied in by a1-top-plan, alone and with its plan.
+# Nothing is routed.
+a1-top-timing:
+	ECO_LIBERTY="$(A1_LIBERTY) $(A1_LANE_VIEWS)/bzd_lane_slow.lib" ECO_BASE_ODB=$(A1_TOP_RESULTS)/a0_final.odb \
+	  ECO_SDC=$(A1_TOP_RESULTS)/a0_final.sdc ECO_PLAN=$(A1_TOP_RESULTS)/plan.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -threads $(NUM_CORES) -exit -no_splash \
+	  eco/eco_timing.tcl > $(A1_TOP_RESULTS)/eco_timing.log
+	grep "eco timing" $(A1_TOP_RESULTS)/eco_timing.log
 
 a1-top: a1-top-patch
 	$(ORFS_A1_TOP) do-6_report do-gds

@@ -245,9 +245,14 @@ Database                    Points     Gates   Groups        Longest new wire   
                             8,942
 ``r2`` ``4_cts.odb``        633 of     21      5             142.5 um           proved
                             8,938
+``top_r10_repair``          634 of     21      7             95.8 um            proved
+``6_final.odb``             8,934
 ==========================  =========  ======  ============  =================  ===============
 
-Run ``r7`` was still in detailed routing, so its globally routed database stood in for its final one.
+Run ``r7`` was still in detailed routing, so its globally routed database stood in for its final one. On
+``top_r10_repair`` the plan takes the same 21 gates (10 INVx4, 9 NAND2x2, 2 NOR2x2) in ``spare_g02``, ``spare_g09``,
+``spare_g11``, ``spare_g67``, ``spare_g74``, ``spare_g76`` and ``spare_g77``, and its longest new wire is again
+95.8 um at ``spare_g11_inv1/Y``.
 
 Checks
 ~~~~~~
@@ -269,6 +274,11 @@ with the move of ``u_merge_end/_12494_`` pin ``A2`` left out::
     check: differs gate u_merge_end/u_input.u_main_gate.u_icg
     check: 8889 points, not equivalent
 
+The plan of ``top_r10_repair``, applied by ``eco_plan.tcl`` and written out, gave::
+
+    check: 8889 points, 0 differ
+    check: 8889 points, proved equivalent
+
 The lane's patch came out as before on ``base`` (run ``r7``): the same eight cells in ``spare_g01``, the spare flop
 ``spare_g01_flop4``, and a plan identical to the previous one, also after the changes above. Its longest new wire is
 28.7 um. With the plan applied by ``eco_plan.tcl``, and with one spare connection left out::
@@ -283,33 +293,59 @@ The lane's patch came out as before on ``base`` (run ``r7``): the same eight cel
 Timing
 ~~~~~~
 
-The patch was not routed. Its timing was estimated with OpenROAD's placement parasitics at the SS corner, on the
-``r5`` database with its clock tree, before and after ``eco_plan.tcl`` applied the plan:
+The patch is not routed. ``make a1-top-timing`` (``eco/eco_timing.tcl``) estimates its setup at the SS corner with
+placement parasitics and the A1 lane's slow view, on the A0 database with its clock tree, before and after
+``eco_plan.tcl`` applies the plan. On ``top_r10_repair``:
 
-=====================================  ==============  ====================
-Figure                                 A0 (``r5``)     A0 with the A1 plan
-=====================================  ==============  ====================
-worst setup slack                      -36.7 ps        -631.5 ps
-total negative slack                   -55.9 ps        -222,231.9 ps
-failing data pins of ``u_stage``       0               610
-=====================================  ==============  ====================
+=====================================  ==================  ====================  ======================
+Figure                                 A0                  A0 with the plan      Select built in spares
+=====================================  ==================  ====================  ======================
+worst setup slack                      +14.7 ps            -656.4 ps             -3,494.0 ps
+total negative slack                   0 ps                -248,948.2 ps         -2,197,732.5 ps
+failing data pins of ``u_stage``       0                   610                   616
+spare gates                            -                   21 in 7 groups        179 in 29 groups
+longest new wire                       -                   95.8 um               410.6 um
+=====================================  ==================  ====================  ======================
 
-Every bit of the egress word fails. Times below count from the clock's source, and the launching flops are clocked
-at about 780 ps. In A0 the word's select starts from the request term (``_07474_``) at 1,087.4 ps, and A0's buffer
-trees carry it to ``out_beat[63]`` by 1,844.3 ps, 91.1 ps early. In A1 the select starts from the picked entry's
-format error, which comes out of the status turn and the pick at 1,668.3 ps, and the same trees then take it to the
-word::
+Times below count from the clock's source. The entry table is clocked at 811 to 845 ps and the egress word at
+711 ps in the next cycle, so a select path has about 1,045 ps. In A0 the word's select starts from the request term
+(``_07474_``, no entry requests) at 1,141.9 ps, and it needs to be there by 1,232.6 ps. From the OR2x6 ``_07480_``
+(not a status grant, required at its input by 1,255.5 ps) the buffer trees carry it over the word's 470 um to 332
+gate inputs, which need it between 1,547 and 1,848 ps. In A1 the select is the picked entry's format error.
+A0 computes it in ``_08558_`` at 1,585.0 ps, after the request terms (1,000 to 1,035 ps), a 31-load buffer tree
+inside the status turn (1,395 ps) and the 16-entry pick. With the plan's loads it comes at 1,677.1 ps::
 
-    u_merge_end/_08558_/Y (OR4x1_ASAP7_75t_SL)        1668.3
-    spare_g02_inv0/Y (INVx4_ASAP7_75t_L)               1761.2   28 loads
-    u_merge_end/_07480_/Y (OR2x6_ASAP7_75t_L)          1937.7   33 loads
-    ...four buffers, three AO221, OR4, AO21...
-    u_merge_end/u_stage.out_beat[63]$_DFF_P_/D         2566.9   slack -631.5
+    u_merge_end/_08558_/Y (OR4x1_ASAP7_75t_SL)        1677.1    5 loads
+    spare_g02_inv0/Y (INVx4_ASAP7_75t_L)               1772.0   28 loads
+    u_merge_end/_07480_/Y (OR2x6_ASAP7_75t_SL)         1935.9   33 loads
+    spare_g67_inv0/Y (INVx4_ASAP7_75t_L)               2088.0    4 loads
+    ...three buffers, AO221, buffer...
+    u_merge_end/u_stage.out_beat[9]$_DFF_P_/D          2547.2   slack -656.4
 
-The A1 RTL is not slow in itself: on the unplaced synthesized netlists without wires, the latest arrival at the
-egress word is 516.4 ps in A0 and 530.2 ps in A1, since synthesis folds the format error into each entry's pick.
-A metal-only patch cannot rebuild the pick and the 305 multiplexers that way, so the A1 top is not expected to meet
-setup with this plan, and the routed timing check was not run.
+A0's pick is therefore late for the select however it is carried to the word. 53 of the 332 inputs need the
+select before 1,625 ps, 40 ps after ``_08558_`` switches, so even a driver of no delay into those gates leaves them
+short of the margin, and A0's trees take up to 370 ps from their root. Feeding the term nearer the word or over
+several spare drivers removes part of the 870 ps from ``_08558_`` to the word, not the 330 ps by which the term is
+late at the trees' root.
+
+The A1 RTL is not slow in itself. On the unplaced netlists of the ``r5`` synthesis, without wires, the latest
+arrival at the egress word is 516.4 ps in A0 and 530.2 ps in A1, since synthesis folds the format error into each
+entry's pick, which a metal-only patch cannot do over A0's 305 multiplexers.
+
+The pick cannot be built again early from spares either. The select was stated as the format error of the first of
+32 requests in priority order (the 16 requests above the last grant, then all 16), as a balanced tree over A0's
+request and format nets and the turn's ``above`` registers. ABC mapped it onto 179 spare gates (60 NOR2x2, 53
+NAND2x2, 49 INVx4, 12 OAI22x1, 5 AOI22x1), and the plan was proved equivalent, but only 32 free spare gates lie within
+30 um of the entry table and 80 within 45 um. The gates spread over 29 groups, A0's INVx1 on one request term took
+eight spare loads (274 ps), and the worst path passed 14 spare stages to -3,494.0 ps. The tree needs about eight
+levels after the request terms, and the x1 and x2 spares with 20 to 40 um between them take about 50 ps a level,
+which puts the term at the root near 1,400 ps at best, against the 1,215 ps that a margin of 40 ps asks. This is an
+estimate, and no hand-placed version was built. The experiment is not kept.
+
+With A0's netlist as it is, the A1 top therefore misses setup at SS in every metal-only form measured or bounded
+here, and the committed plan (-656.4 ps) stays as it is. The word's select in A1 must not pass through the status turn's pick, or
+it must come from a register, and either is a change of the A1 RTL. The routed timing check and ``bzd_top_a1`` were
+not run.
 
 Open
 ----
@@ -324,4 +360,6 @@ Open
   register in the synthesized polarity. Holding the inverted value instead would save the inverter, and ``equiv``
   was not tried on that.
 - The top's flow does not draw the spare pads yet, so an A1 of the top on ``top_r10_repair`` would add ``VIA12``.
+- The A1 top misses setup at SS by 656.4 ps with its plan, and no metal-only form of the A1 RTL on A0's netlist was
+  found that meets it.
 - No top A1 layout exists, and ``bzd_top_a1`` was not run.
