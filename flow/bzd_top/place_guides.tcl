@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 
-proc fix_beside {pattern target_x} {
+proc fix_beside {insts target_x} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set middle [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -27,24 +27,52 @@ proc fix_beside {pattern target_x} {
   set origin [lindex [$row getOrigin] 0]
   set x [expr {$origin + (($target_x - $origin) / $site_width) * $site_width}]
   set y [[$row getBBox] yMin]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      set x [expr {$x + [[$inst getMaster] getWidth]}]
-      incr moved
-    }
+  foreach inst $insts {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
-  if {$moved == 0} {
-    error "no instance matches $pattern"
-  }
-  puts "place guides: $moved cells of $pattern fixed"
 }
 
-fix_beside u_core_reset.* [expr {[$die xMin] + round(8.0 * $dbu)}]
-fix_beside u_egress_reset.* [expr {[$die xMax] - round(12.0 * $dbu)}]
+proc matching {pattern} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend insts $inst
+    }
+  }
+  if {[llength $insts] == 0} {
+    error "no instance matches $pattern"
+  }
+  return $insts
+}
+
+fix_beside [matching u_core_reset.*] [expr {[$die xMin] + round(8.0 * $dbu)}]
+
+# The egress synchronizer's output passes one gate, the test-mode bypass, on
+# its way to m_axis_tvalid and s_axis_tready. The bypass also reads test_mode,
+# whose loads lie at the west end, and the placer put it 350 um west of the
+# synchronizer, so that m_axis_tvalid missed setup by 133 ps at global routing
+# (top_r11). The gates that the synchronizer drives are fixed beside it.
+set egress_sync [matching u_egress_reset.*]
+set egress_gates {}
+foreach inst $egress_sync {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set gate [$load getInst]
+      if {[$load isInputSignal] && $gate ni $egress_sync && $gate ni $egress_gates
+          && ![[$gate getMaster] isSequential]} {
+        lappend egress_gates $gate
+      }
+    }
+  }
+}
+fix_beside [concat $egress_sync $egress_gates] [expr {[$die xMax] - round(12.0 * $dbu)}]
+puts "place guides: [llength $egress_sync] egress synchronizer cells and [llength $egress_gates] gates that they drive fixed"
 
 # unit regions along the spine, from the data flow: registers and scanner at
 # the west end beside their pins, each merge column stage over its lanes'
