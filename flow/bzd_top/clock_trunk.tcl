@@ -151,6 +151,19 @@ proc trunk_gate_registers {gate} {
 # three levels put the end stage's 310-register groups 40 to 50 ps after the
 # register target at the tree, where balancing only adds delay, and 52 ps over
 # the flat insertion limit after routing (top_r8).
+# Each column's register roots hang on a feed buffer of their own beside the
+# column tap. Hung straight on the branch, the x12f own roots and their wires
+# loaded the east branch to 166 ps of slew, and the lane pins came out 47 ps
+# apart at SS (top_r12).
+proc column_feed {index} {
+  upvar branch branch column_x column_x spine_y spine_y
+  set net [$::trunk_block findNet clock_top_${index}_net]
+  if {$net eq "NULL"} {
+    set net [trunk_buffer clock_top_$index $::env(CLOCK_TOP_CELL) [lindex $column_x $index] $spine_y $branch($index)]
+  }
+  return $net
+}
+
 set ::trunk_top_roots {}
 set own_roots 0
 foreach iterm $top_sinks {
@@ -165,14 +178,14 @@ foreach iterm $top_sinks {
   set kind [expr {[string match ICG* [[$gate getMaster] getName]] ? "gate" : "flop"}]
   if {$kind eq "gate" && [info exists ::env(CLOCK_GATE_OWN_ROOT)]
       && [trunk_gate_registers $gate] >= $::env(CLOCK_GATE_OWN_ROOT)} {
-    set root [trunk_buffer clock_own_$own_roots $::env(CLOCK_TOP_CELL) $x $y $branch($best)]
+    set root [trunk_buffer clock_own_$own_roots $::env(CLOCK_TOP_CELL) $x $y [column_feed $best]]
     incr own_roots
     lappend ::trunk_top_roots $root
   } else {
     set name clock_${kind}_$best
     set root [$::trunk_block findNet ${name}_net]
     if {$root eq "NULL"} {
-      set root [trunk_buffer $name $::env(CLOCK_TOP_CELL) [lindex $column_x $best] $spine_y $branch($best)]
+      set root [trunk_buffer $name $::env(CLOCK_TOP_CELL) [lindex $column_x $best] $spine_y [column_feed $best]]
       lappend ::trunk_top_roots $root
     }
   }

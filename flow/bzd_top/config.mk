@@ -146,7 +146,11 @@ export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/clock_rebalance.tcl
 # a register farther than this from its leaf driver, in um, moves to a nearer
 # leaf of the same root
 export CLOCK_LEAF_REACH = 40
-export ECO_SETUP_MARGIN = 10
+# Routing after the repair took up to 15 ps of setup and 30 ps of slew at
+# some pins from the repair's figures on top_r12, so setup keeps 20 ps and
+# slew 10% in hand.
+export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
 # unchanged clock nets keep their routed wires through the stage's routing
 export ECO_KEEP_CLOCK_WIRES = 1

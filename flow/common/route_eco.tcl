@@ -62,6 +62,9 @@ if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
 # live in the metal-only revision, which can add no buffer.
 set constant_pins [concat [get_ports -quiet test_mode] [get_pins -quiet {g_lane*/stat_[3]}]]
 unset_case_analysis $constant_pins
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+}
 repair_design_helper
 set_case_analysis 0 $constant_pins
 
