@@ -277,6 +277,87 @@ flops, 2,102 s) and the four-state run of the netlist (1,677 s) passed. The flat
 At FF the insertion is 471.1 ps and the skew 95.2 ps, and the lane pins are 40.5 ps apart. Flat timing agrees with
 sign-off (setup -47.7 ps at SS, hold -8.4 ps at FF, shift met at both corners).
 
+``top_r11`` and ``top_r12``
+---------------------------
+
+Four changes came from ``top_r10_repair`` (commit 63be106). Spare flops go only where an ungated ``core_clk``
+register lies within 24 um, and join that register's leaf; ``check_spares.tcl`` now asks the same of every spare
+flop, and it fails on ``top_r10_repair`` with 33 of 45 spare flops off an ungated leaf. The register roots of the
+trunk are LVT x12f buffers in place of BUFx4. The trunk is drawn at minimum width again. The repair stage keeps the
+wires of every clock net whose pins it did not change, and moves any register farther than 40 um from its leaf
+driver to the nearest leaf of the same root. ``top_r11`` started from ``top_r10``'s floorplan with these changes and
+placed 43 spare flops, all on ungated leaves. At global routing every endpoint met setup by at least 36.7 ps but one::
+
+    m_axis_tvalid (output)               1162.05 1295.19 -133.14 (VIOLATED)
+
+The egress reset's test-mode bypass, an AOI21 that reads the synchronizer's output and ``test_mode``, whose other
+loads lie at the west end, was placed 350 um west of the synchronizer, and the path went out and back through 18
+wire buffers. On ``top_r10`` the placer had put the same gate beside the synchronizer. Since the stage could not move
+it, ``top_r11`` was stopped in detailed routing, and ``place_guides.tcl`` now fixes the gates that the egress
+synchronizer drives beside it (commit b5f337b). ``top_r12`` is ``top_r11`` with that fix, from global placement:
+
+==================================  ==============  ==============
+Figure at global routing            ``top_r11``     ``top_r12``
+==================================  ==============  ==============
+setup WNS at SS                     -133.1 ps       +35.2 ps
+worst endpoint but m_axis_tvalid    +36.7 ps        +35.2 ps
+hold WNS at FF                      +9.4 ps         +9.6 ps
+hold buffers, tree and routing      -               2,022 and 1,429
+overflow                            0               0
+wire                                695,785 um      698,004 um
+==================================  ==============  ==============
+
+``top_r12`` routed to 0 violations, with 1,316 spare output pads drawn after detailed routing (4 outputs found no
+legal site: ``spare_g01_oai1``, ``spare_g06_buf0``, ``spare_g09_nand3`` and ``spare_g76_oai0``). The timing and equivalence
+checks of the sign-off command on it, before the repair stage (``--only timing`` and ``--only equiv``)::
+
+    fail hold/func/FF: -0.014355 ns (at least 0), m_axis_tready to u_merge_end/u_stage.spare_valid$_SDFFE_PP0P_/D; 2 of 16266 endpoints miss
+    fail slew/func/SS: 16 pins over; worst place9180/A 0.3715 ns (at most 0.32)
+    fail slew/func/TT: 69.895 ps (at most 60), g_lane_scan[4].g_row_next.u_lockup.q[7]$_DLATCH_N_/CLK; 9 of 7808 pins over
+
+Setup passed in every mode and corner, and ``equiv`` passed: every spare flop is on an ungated leaf. The flat clock
+check on the same extraction::
+
+    lane clock pins: earliest 334.8 ps at g_lane[3].u_lane/clock_root/A, latest 381.8 ps at g_lane[5].u_lane/clock_root/A
+    FAIL clock_insertion top SS 641.0 ps (limit 595 ps)
+    FAIL clock_skew top SS 101.8 ps (limit 100 ps)
+    FAIL lane_pin_skew top SS 46.9 ps over 6 lanes (limit 25 ps)
+
+At FF the insertion is 480.9 ps and the skew 108.3 ps. The east column's lane pins are the late ones. The east branch
+buffer drives its column tap, the delay buffers of the column's shared roots and the gates' own roots beside their
+gates, and with the roots now x12f its far loads see 166 ps of slew. On ``top_r8``, with BUFx4 roots and no own
+roots, the lane pins stood 15.3 ps apart. ``clock_trunk.tcl`` now hangs each column's register roots on a feed buffer
+of their own beside the column tap.
+
+
+The repair stage on ``top_r12``
+-------------------------------
+
+The first round (commit b5f337b) read ``top_r12``'s routed extraction at +4.4 ps of setup and +2.1 ps of hold. It
+moved 14 registers to a nearer leaf, balanced the groups to a register target of 562.2 ps (lane pins at 350.6 ps on
+the flow's slow corner) with 3 delay buffers, put in 44 slew buffers and 283 hold buffers, and took the wires off
+40,138 signal nets while 736 unchanged clock nets kept theirs. The detailed router converged to 0 violations and left
+721 of those 736 clock nets as they were. The result, ``top_r12_repair``, at sign-off (``--only timing``)::
+
+    fail setup/func/SS: -0.004344 ns (at least 0), u_merge_end/g_entry[14].error_q[2]$_DFF_P_/QN to u_merge_end/u_stage.out_beat[1]$_DFF_P_/D; 1 of 16273 endpoints miss
+    fail slew/func/SS: 28 pins over; worst u_merge_end/_09796_/B1 0.3506 ns (at most 0.32)
+    fail slew/func/TT: 88.198 ps (at most 60), g_lane_scan[4].g_row_next.u_lockup.q[0]$_DLATCH_N_/CLK; 18 of 7808 pins over
+
+Hold now passes in every mode and corner. The eight lockup latches beside lane 4's scan input had moved from one
+register leaf to another 71 um away, which made their clock slew worse: no register leaf runs within 70 um of them.
+Routing after the repair took up to 15 ps of setup and 30 ps of slew at some pins from the repair's own figures.
+
+The same stage on ``top_r10`` with the clock wires kept (``top_r10_keep``, commit 63be106, before the far-leaf moves)
+left 703 of 731 kept clock nets as they were and came out at -24.9 ps of setup on the flow's final report, against
+-47.7 ps at sign-off when every clock net was routed again (``top_r10_repair``). That layout still had the BUFx4
+roots and the gated spare flops, and was not signed off.
+
+Three changes went into a second round on ``top_r12_repair`` (commit 1e231b6): a lockup latch farther than 40 um
+from its leaf driver may take a lane tap of the trunk, the repair keeps 20 ps of setup margin, and slew repair keeps
+10% in hand. A latch that is transparent while its clock is low, clocked at the lane pin's arrival about 220 ps
+before the registers, still holds its data over the high phase and passes it on before the next rising edge, and the
+shift mode's timing checks it.
+
 Open
 ----
 

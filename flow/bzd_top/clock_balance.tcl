@@ -73,6 +73,10 @@ proc balance_chain {iterm count prefix} {
   set first $net
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
+    # a later round of the repair stage finds the names of the earlier ones taken
+    while {[$::balance_block findInst ${prefix}_$::balance_serial] ne "NULL"} {
+      incr ::balance_serial
+    }
     set name ${prefix}_$::balance_serial
     incr ::balance_serial
     set inst [odb::dbInst_create $::balance_block $::balance_cell $name]
