@@ -463,7 +463,10 @@ about 165 um on single-width M7 for a x16f buffer at SS.
 
 The top's registers hang on their own roots at each column tap, one for the flops and one for the clock gates, each
 an LVT x12f buffer like the tree builder's own (a BUFx4 shared gate root took 134 ps on its routed net on run
-``top_r10_repair``), and the
+``top_r10_repair``). The roots of a column hang on a feed buffer of their own beside the column tap, so that the
+branch to the lane pins carries one extra load: hung on the branch itself, the roots and their wires put the east
+column's lane pins 52 ps after the middle column's at global routing (run ``top_r12``), against 13 ps with the feed
+(run ``top_r13``). The
 tree builder builds only the trees below those roots and below each gate (``clock_tree_synthesis -clk_nets``). A gate
 of 200 registers or more (the column stages' and end stage's beat registers and the scanner's advance gate) gets a
 root of its own beside it, fed straight from the column's branch. Behind the shared gate root such a gate sat below
@@ -479,7 +482,12 @@ estimates left them 122 ps apart after routing where they stood within 13 ps whe
 clock net again on ``top_r10`` moved the groups it had just balanced, and setup then missed by 47.7 ps where the
 repair had met it. Before balancing, it moves any register farther than 40 um from its leaf driver to the nearest
 leaf of the same root: the tree builder put some row-end lockup latches on leaves whose driver stood up to 98 um
-away, with 82.8 ps of clock slew at TT against 60 ps. The trunk's cells and nets are marked ``dont_touch``, and the tree builder runs without
+away, with 82.8 ps of clock slew at TT against 60 ps. A lockup latch may also take a lane tap of the trunk, since the
+latches beside a lane's scan input can lie 70 um from any register leaf. Clocked at the lane pin's arrival, about
+220 ps before the registers, such a latch is transparent while the clock is low, holds its data over the high phase
+and passes it on before the next rising edge, which the shift mode's timing checks. The stage runs twice, since its
+own routing moves setup and slew by up to 15 ps and 30 ps from what its repair saw, and it keeps 20 ps of setup
+margin and 10% of slew in hand. The trunk's cells and nets are marked ``dont_touch``, and the tree builder runs without
 ``-repair_clock_nets``, which would otherwise buffer the trunk's long nets again. The spare flops leave the clock net before the tree is built and
 join the register leaf nearest to them afterwards.
 

@@ -34,6 +34,11 @@ lane_r7p                   f926158       GDS             +75.4 ps     0         
 top_r9                     bb5eb6e       clock tree      -            -          -           -         not routed  -
 top_r10                    bb5eb6e       GDS             -43.1 ps     -0.579 ns  -22.1 ps    0         0           -
 top_r10_repair             bb5eb6e       GDS             -47.7 ps     -0.299 ns  -8.4 ps     -         0           -
+top_r10_keep               bb5eb6e       GDS             -24.9 ps     -0.068 ns  -         -         0           -
+top_r11                    bb5eb6e       global route    -133.1 ps    -0.133 ns  +9.4 ps     0         killed      -
+top_r12                    bb5eb6e       GDS             met          0          -14.4 ps    0         0           -
+top_r12_repair             bb5eb6e       GDS             -4.3 ps      -0.004 ns  met         -         0           -
+top_r13                    bb5eb6e       global route    met          0          -           0         not routed  -
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -50,6 +55,10 @@ count when the stage was stopped. The DRC column of ``top_r5``, ``top_r7`` and `
 ``lane_r7p`` is ``lane_r7`` with the spare output pads drawn on its routed database (``runs/a1_eco.rst``), signed
 off and recorded. ``top_r9`` was stopped in the hold repair after its tree, ``top_r10`` and ``top_r10_repair`` (the
 repair stage on it) carry sign-off's figures at its worst corner, and the DRC column is the router's count.
+``top_r10_keep`` is the repair stage on ``top_r10`` with the unchanged clock wires kept, with the flow's final report.
+``top_r11`` was stopped in detailed routing; its figures are the flow's after global routing, hold the probe's at FF.
+``top_r12`` and ``top_r12_repair`` carry sign-off's figures (``--only timing``), and ``top_r13`` the flow's after
+global routing; it was not routed in detail.
 
 Each run of the first full pass that decided something has a record beside this table: ``lane_first_layout`` (the outline is too small for
 52%), ``lane_new_outline`` (the resized lane), ``top_first_placement`` (the egress reset gate), ``first_synthesis``

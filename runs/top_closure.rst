@@ -358,6 +358,26 @@ from its leaf driver may take a lane tap of the trunk, the repair keeps 20 ps of
 before the registers, still holds its data over the high phase and passes it on before the next rising edge, and the
 shift mode's timing checks it.
 
+
+``top_r13``: a feed buffer for the column roots
+-----------------------------------------------
+
+``top_r13`` is ``top_r12``'s placement with the column feed buffers of commit 1e231b6, taken from the tree to global
+routing only. The lane clock pins' arrival on the global routes' estimates, on the flow's slow and fast corners
+without sign-off's derate:
+
+=========================  ======================  ======================
+Lane clock pins            ``top_r12``             ``top_r13``
+=========================  ======================  ======================
+slow corner                343.4 to 395.6 ps       331.9 to 345.3 ps
+fast corner                266.4 to 316.1 ps       255.3 to 268.4 ps
+setup at global routing    met (+35.2 ps)          met
+hold buffers, tree and     2,022 and 1,429         1,320 and 701
+global routing
+=========================  ======================  ======================
+
+The east column is no longer late, and the spread fell from 52 ps to 13 ps. ``top_r13`` was not routed in detail.
+
 Open
 ----
 
