@@ -359,6 +359,33 @@ before the registers, still holds its data over the high phase and passes it on 
 shift mode's timing checks it.
 
 
+
+The second round (commit 1a44dad) on ``top_r12_repair`` moved 13 lockup latches, those beside the scan inputs of
+lanes 1 and 4, to the middle column's lane tap 24 to 36 um away, added one delay buffer (lane pins at 351.7 ps,
+target 563.3 ps), put in 102 slew buffers with its 10% margin, resized 14 cells and put in 63 hold buffers. It took
+the wires off 40,454 signal nets, and 750 clock nets kept theirs. Detailed routing converged to 0 violations in 32
+minutes, and 1,316 spare outputs got pads (``spare_g06_buf0``, ``spare_g06_oai0``, ``spare_g37_inv1`` and
+``spare_g39_xor0`` found no legal site). The result is ``top_r12_repair2``. Sign-off's timing on it
+(``--only timing``) passed every item; the worst figures from its reports:
+
+===============  ==============  ==============  ==============
+Mode and corner  Setup           Hold            Slew
+===============  ==============  ==============  ==============
+func SS          +12.1 ps        +27.7 ps        308.7 ps
+func TT          +141.1 ps       +17.4 ps        262.1 ps
+func FF          +201.3 ps       +1.4 ps         259.7 ps
+shift SS         +539.2 ps       +27.7 ps        308.7 ps
+===============  ==============  ==============  ==============
+
+=========================  ==================  ==================  ==================
+Sign-off item              ``top_r12``         ``top_r12_repair``  ``top_r12_repair2``
+=========================  ==================  ==================  ==================
+setup                      met                 -4.3 ps, 1          met, +12.1 ps
+hold                       -14.4 ps, 2         met                 met, +1.4 ps
+slew over 320 ps           16 pins             28 pins             none
+clock slew over 60 ps, TT  9 pins              18 pins             none
+=========================  ==================  ==================  ==================
+
 ``top_r13``: a feed buffer for the column roots
 -----------------------------------------------
 
@@ -378,12 +405,50 @@ global routing
 
 The east column is no longer late, and the spread fell from 52 ps to 13 ps. ``top_r13`` was not routed in detail.
 
+Sign-off of ``top_r12_repair2``
+-------------------------------
+
+The whole sign-off run on ``top_r12_repair2`` (``--record``, commit 29b4934) gave ``SIGNOFF PASS bzd_top`` on
+29 checks, with ``frozen``, ``antenna``, ``rebuilt`` and ``faults`` not applicable. Among them: ``drc`` (0
+violations on 385 of the die's 1,922 windows), ``lvs``, ``routing`` (623,228 um), ``ir`` (1.81% on VDD and 1.67% on
+VSS), ``equiv``, ``rtl``, ``gatesim``, ``mutants`` (26 of 30, 18 of 20), ``clocks``, ``electrical`` and ``levels``
+(247,930 cells at all levels). Its recorded figures::
+
+    setup_slack_ns=0.012059 hold_slack_ns=0.001359 cell_area_um2=6144.6 wire_length_um=6.2323e+05 power_mw=385.64
+
+Own checks on the same layout and extraction (``make layout-checks``, the scan shift and the four-state run of the
+top):
+
+=============================  ===============================  ======
+Check                          Figure                           Result
+=============================  ===============================  ======
+SLVT share                     19.0%                            pass
+channels                       12.000 and 11.976 um             pass
+spare share and reach          3.33%, 24.2 um                   pass
+spare flops on a register      2 of 46 on a leaf of lockup      fail
+leaf                           latches alone
+flat timing, func              setup +6.5 ps at SS, hold +4.1   pass
+                               ps at FF
+flat timing, shift             setup +539.2 ps at SS, hold      pass
+                               +5.4 ps at FF
+flat clock skew                80.7 ps at SS, 87.4 ps at FF     pass
+flat clock insertion           633.4 ps at SS, 474.0 ps at FF   fail
+lane pin arrival               337.8 to 374.1 ps at SS          fail
+lane pins apart                36.4 ps at SS, 35.6 ps at FF     fail
+scan shift                     16 chains, 54,043 flops          pass
+four-state, top netlist        no unknown output                pass
+=============================  ===============================  ======
+
+The lane pins' spread comes from the east column's branch, which also drives the column's register roots; the
+column feed buffers of ``top_r13`` address it. The two spare flops were moved by the repair stage's first round, which
+no longer moves spare flops. Every negative of ``check_negative.sh`` failed as expected.
+
 Open
 ----
 
-- ``top_r10_repair`` misses setup by 47.7 ps on 21 end-stage endpoints and hold by 8.4 ps on 8, with one pin 4 ps over
-  the slew limit and two row-end lockup latches at 82.8 ps of clock slew at TT. The cause of the setup miss is the
-  shared gate roots' weak buffer on a long net, which the tree's estimates did not show.
-- The lane clock pins and the flat insertion: the trunk at minimum width reaches the lane pins 325 to 340 ps after
-  ``core_clk`` at SS (``top_r8``), against 290 ps, and the wide rule made the router draw worse wires. The flat limit
-  of 595 ps therefore cannot be met by balancing alone.
+- The lane clock pins and the flat insertion: the trunk reaches the lane pins 337.8 to 374.1 ps after ``core_clk`` at
+  SS on ``top_r12_repair2``, against 290 ps, with the east column late behind the register roots on its branch. The
+  flat limit of 595 ps cannot be met by balancing alone. The column feed buffers of ``top_r13`` take the latest pin
+  50 ps earlier at global routing, which still leaves it above 290 ps.
+- Two spare flops of ``top_r12_repair2`` sit on a leaf of lockup latches alone, where the first round of the repair
+  stage moved them. The stage no longer moves spare flops.

@@ -73,7 +73,10 @@ foreach root $::balance_roots {
     lassign [$driver getLocation] driver_x driver_y
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![$iterm isClocked] || [string match ICG* [[$inst getMaster] getName]]} {
+      # Spare flops stay on the register leaf that the tree's hook gave them: moved, two
+      # of them ended on a leaf of lockup latches alone (top_r12_repair2).
+      if {![$iterm isInputSignal] || ![$iterm isClocked] || [string match ICG* [[$inst getMaster] getName]]
+          || [string match spare_* [$inst getName]]} {
         continue
       }
       lassign [$inst getLocation] x y
