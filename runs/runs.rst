@@ -39,7 +39,7 @@ top_r11                    bb5eb6e       global route    -133.1 ps    -0.133 ns 
 top_r12                    bb5eb6e       GDS             met          0          -14.4 ps    0         0           -
 top_r12_repair             bb5eb6e       GDS             -4.3 ps      -0.004 ns  met         -         0           -
 top_r12_repair2            bb5eb6e       GDS             +12.1 ps     0          +1.4 ps     -         0           -
-top_r13                    bb5eb6e       global route    met          0          -           0         not routed  -
+top_r13                    bb5eb6e       GDS             -2.8 ps      -0.003 ns  -           0         0           -
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -59,8 +59,8 @@ repair stage on it) carry sign-off's figures at its worst corner, and the DRC co
 ``top_r10_keep`` is the repair stage on ``top_r10`` with the unchanged clock wires kept, with the flow's final report.
 ``top_r11`` was stopped in detailed routing; its figures are the flow's after global routing, hold the probe's at FF.
 ``top_r12`` and ``top_r12_repair`` carry sign-off's figures (``--only timing``), ``top_r12_repair2`` (the second
-round of the repair stage) those of its whole recorded sign-off, which passed, and ``top_r13`` the flow's after
-global routing; it was not routed in detail.
+round of the repair stage) those of its whole recorded sign-off, which passed, and ``top_r13`` the flow's final report
+before any repair stage.
 
 Each run of the first full pass that decided something has a record beside this table: ``lane_first_layout`` (the outline is too small for
 52%), ``lane_new_outline`` (the resized lane), ``top_first_placement`` (the egress reset gate), ``first_synthesis``

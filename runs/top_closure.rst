@@ -389,8 +389,7 @@ clock slew over 60 ps, TT  9 pins              18 pins             none
 ``top_r13``: a feed buffer for the column roots
 -----------------------------------------------
 
-``top_r13`` is ``top_r12``'s placement with the column feed buffers of commit 1e231b6, taken from the tree to global
-routing only. The lane clock pins' arrival on the global routes' estimates, on the flow's slow and fast corners
+``top_r13`` is ``top_r12``'s placement with the column feed buffers of commit 1e231b6, from the tree on. The lane clock pins' arrival on the global routes' estimates, on the flow's slow and fast corners
 without sign-off's derate:
 
 =========================  ======================  ======================
@@ -403,7 +402,11 @@ hold buffers, tree and     2,022 and 1,429         1,320 and 701
 global routing
 =========================  ======================  ======================
 
-The east column is no longer late, and the spread fell from 52 ps to 13 ps. ``top_r13`` was not routed in detail.
+The east column is no longer late, and the spread fell from 52 ps to 13 ps. ``top_r13`` was then routed to 0
+violations (no repair stage). On the flow's own extraction of each routed layout, on the flow's slow corner without
+the derate, the lane pins stand at 334.5 to 381.5 ps on ``top_r12`` and 339.1 to 353.1 ps on ``top_r13``: 14 ps
+apart against 47 ps, the latest 28 ps earlier. Its final report reads -2.8 ps of setup before any repair. It has no
+sign-off or flat check yet.
 
 Sign-off of ``top_r12_repair2``
 -------------------------------
@@ -449,6 +452,6 @@ Open
 - The lane clock pins and the flat insertion: the trunk reaches the lane pins 337.8 to 374.1 ps after ``core_clk`` at
   SS on ``top_r12_repair2``, against 290 ps, with the east column late behind the register roots on its branch. The
   flat limit of 595 ps cannot be met by balancing alone. The column feed buffers of ``top_r13`` take the latest pin
-  50 ps earlier at global routing, which still leaves it above 290 ps.
+  28 ps earlier once routed, which still leaves it above 290 ps.
 - Two spare flops of ``top_r12_repair2`` sit on a leaf of lockup latches alone, where the first round of the repair
   stage moved them. The stage no longer moves spare flops.
