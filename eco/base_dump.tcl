@@ -7,7 +7,9 @@ proc centre {box dbu} {
   format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# A spare is free while every input sits on a tie net of its group and no output drives anything.
+# A spare is free while every input sits on a tie net of its group and no output drives anything. A spare gate's
+# output must also hold the VIA12 and M2 pad that the spare pad stage of A0 draws on its own net: a gate whose output
+# has no pad would need a new VIA12, which a revision on V1 and above may not add.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -16,8 +18,17 @@ foreach inst [$block getInsts] {
     set clock -
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      if {[$iterm getSigType] in {POWER GROUND}} {
         continue
+      }
+      if {$net eq "NULL"} {
+        if {[$iterm isOutputSignal] && ![string match SDFH* $master]} {
+          set free 0
+        }
+        continue
+      }
+      if {[$iterm isOutputSignal] && ![string match SDFH* $master] && [$net getWire] eq "NULL"} {
+        set free 0
       }
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "CLK"} {

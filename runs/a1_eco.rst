@@ -342,24 +342,123 @@ levels after the request terms, and the x1 and x2 spares with 20 to 40 um betwee
 which puts the term at the root near 1,400 ps at best, against the 1,215 ps that a margin of 40 ps asks. This is an
 estimate, and no hand-placed version was built. The experiment is not kept.
 
-With A0's netlist as it is, the A1 top therefore misses setup at SS in every metal-only form measured or bounded
-here, and the committed plan (-656.4 ps) stays as it is. The word's select in A1 must not pass through the status turn's pick, or
-it must come from a register, and either is a change of the A1 RTL. The routed timing check and ``bzd_top_a1`` were
-not run.
+With A0's netlist as it is, the A1 top therefore misses setup at SS in the two forms above. The word's select in A1
+must not pass through the status turn's pick, which is a change of the A1 RTL.
+
+The same plan on ``top_r12_repair2``, the A0 top that passed sign-off, after the tool changes below, with A1
+synthesized again from the committed patch::
+
+    points: 8935 in the base, 631 differ; new registers: none
+    spares: 10 INVx4, 9 NAND2x2, 2 NOR2x2, 0 flops
+    longest new wire: 92.5 um at spare_g76_inv1/Y
+    patched: 8889 points, proved equivalent
+    eco timing: A0: worst setup 6.8 ps, total negative 0.0 ps, failing word pins 0
+    eco timing: A0 with the plan: worst setup -590.3 ps, total negative -235773.4 ps, failing word pins 610
+
+Held-back format errors (third form)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third A1 RTL was written and measured, and is not kept. While the head holds a last data beat, the entries of blocks
+with a format error leave their format error out of their requests. Every turn taken then is the head's own block's,
+so the word takes the head beat whenever a last beat waits, and its select is A0's select with the head's last beat
+added (``none | final_wait``), with no pick in it. The top bench passed on it (``bench``, 16 of 16, 2,532 output bytes
+per thousand cycles), and so did ``coverage`` and ``mutants``, on a first version that held the format error back from
+the pick and the block result too. The plan of the final version needed two changes of ``spare_patch.py`` (below)
+and a change stated whole: every A0 net of an entry's "format error or last beat" term, the request's input, takes
+the held-back term at all its loads. On ``top_r12_repair2`` it was proved::
+
+    request: 38 base nets of the old term, 1234 points, 0 nets turned, 27 pins moved to 16 nets
+    select: 71 base nets of the old term, 612 points, 4 nets turned, 156 pins moved to 8 nets
+    spares: 29 INVx4, 41 NAND2x2, 7 NOR2x2, 0 flops
+    longest new wire: 255.6 um at spare_g37_nand2/A
+    patched: 8889 points, proved equivalent
+    eco timing: A0 with the plan: worst setup -2079.0 ps, total negative -2258882.2 ps, failing word pins 618
+
+The worst path starts at the head's last-beat flop, whose A0 inverter (``_12404_``, INVx1) now drives 50 fF with
+442 ps, and passes a spare NOR2x2 that takes the hold to the 16 requests (141 fF, 800 ps of slew), the request
+``OR3``, the request tree and the grant to the combine table's clock gates. The mapping is poor, but the form itself
+cannot meet SS on this A0. At the placement estimate A0 has these setup slacks on the paths that the requests feed:
+
+=========================================  ============
+Endpoints                                  A0 slack
+=========================================  ============
+combine table clock gates                  +7.6 ps
+combine table registers                    +6.8 ps
+entry ``sent`` registers                   +21.7 ps
+egress word registers                      +23.0 ps
+output stage clock gates                   +23.4 ps
+status turn registers                      +28.6 ps
+an entry's request term (``_07441_``)      +32.7 ps
+=========================================  ============
+
+The request terms switch 962 to 1,013 ps after the clock's source, about 100 ps after the entry flops, and the hold
+comes from two flops of the input register pair through a tree to 16 entries across the table. Any gate that holds a
+request back therefore lands after the request term and takes at least one gate of about 30 ps and the tree, which
+the 7.6 ps at the combine table cannot take. Three forms of the A1 select have now missed: through the pick
+(-590.3 ps here), a priority tree built from spares (-3,494.0 ps on ``top_r10_repair``) and the held-back format
+errors (-2,079.0 ps as mapped, and short by the gate and the tree even with an ideal mapping).
+
+Last data beat on the data path (fourth form)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fourth A1 RTL touches none of these paths, and was written, simulated and mapped, and is not kept either. The last
+data beat leaves on A0's data path, so that the word's select stays A0's. The data grant waits for a last beat whose
+entry does not hold the record yet, read from the head's sequence bits; the beat takes the CRC mismatch and
+next-header flags of that entry; the entry is marked sent as the beat goes, so that no status beat follows; and the
+combine table takes each block's CRC and result from the record when it is taken, and counts the block done at its
+final beat. The top bench passed on it (16 of 16, 2,532 output bytes per thousand cycles) and so did ``coverage``; the
+mutant run was stopped unfinished when the form was dropped. ``a1_select.py`` put the hold on the head's valid where
+the data grant and the output stage read it, and the search then needed 513 changes of no gates for the combine table
+(its data pins to the record's nets) and four cones for the flags and the entries' ``sent``::
+
+    points: 8935 in the base, 551 differ; new registers: none
+    head: 36 base nets of the old term, 4 points, 0 nets turned, 2 pins moved to 1 nets
+    cone: 312 cells of the revision, 269 leaves, 0 old values, 62 roots
+    spares: 20 AOI22x1, 89 INVx4, 116 NAND2x2, 102 NOR2x2, 35 OAI22x1, 0 flops
+    longest new wire: 669.3 um at spare_g43_inv0/A
+    patched: 8889 points, 0 differ on new vectors
+    patched: 8889 points, not equivalent
+
+The three selects of 16 entries by the head's sequence bits, which the search copied from the A1 synthesis as it
+stands, took 362 spare gates in 56 groups, against the 25 that the specification expects, and the proof found a state
+in which the patched base differs, which was not traced. The form's timing was not estimated.
+
+Of the four forms, the committed one (through the pick) keeps the fewest gates and its plan is proved; the third and
+fourth are recorded here with their RTL patches left out of the repository. The A1 top stays open.
+
+Tool changes found on the way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Registers that synthesis leaves without a name (``_5615_``) take their number from a counter. The A1 synthesis of
+  the third form numbered six unnamed scanner registers 2 lower than A0, so that four of them fell on the names of
+  other unnamed registers of A0: 1,564 points differed, against the 1,235 that the change makes. ``spare_patch.py``
+  now pairs the unnamed registers of each module, where the base and the revision have as many, by the function at
+  their data inputs with every unnamed register held at 0 and then at 1, and names each after its base twin. A wrong
+  pair fails the proof.
+- A change stated whole gives every load of its old term's nets the new term, whatever the term reaches; the later
+  changes and the search settle the points, and the proof covers them all.
+- The search may give a clock gate's enable pin a net of its own, as it does a register's data pin (the combine
+  table's enables in the fourth form).
+- Every gate input that a change's old term reaches now gets a stand-in, a single load too. With stand-ins on shared
+  nets only, a net driven by a buffer whose input net has one load was marked to take the new term and kept the old
+  one, since the buffer's input could not move (``select``, ``out_beat[289]`` on ``top_r12_repair2``).
+- A net behind an earlier change may serve as a leaf of a later term, after every unchanged net of the same value.
+- ``eco/base_dump.tcl`` counts a spare gate as free only if its output has the VIA12 and M2 pad of A0. On the A0 lane
+  the four spare outputs without a pad (``spare_g07_oai0``, ``spare_g19_xor1``, ``spare_g21_aoi0``,
+  ``spare_g21_nand5``) are no longer free, and the lane's plan made with the changed tools is identical to the
+  committed one.
 
 Open
 ----
 
-- Four spare outputs of the lane have no pad (``spare_g07_oai0``, ``spare_g19_xor1``, ``spare_g21_aoi0``,
-  ``spare_g21_nand5``). ``eco/base_dump.tcl`` and ``spare_patch.py`` still count them as free spares, and a plan
-  that used one would add a ``VIA12`` and fail ``frozen``.
 - The scratch session peaks at 8.6 GB, over the 8 GB planned for a job. Holding only the wiring near the global routes of
   the touched nets would cut it.
 - ``stat_[3]`` is driven by ``spare_g01_inv4`` from the spare flop's inverted output, not by the flop itself as the
   specification's A1 section says, because the spare flop (``SDFHx1``) has only an inverted output and holds the
   register in the synthesized polarity. Holding the inverted value instead would save the inverter, and ``equiv``
   was not tried on that.
-- The top's flow does not draw the spare pads yet, so an A1 of the top on ``top_r10_repair`` would add ``VIA12``.
-- The A1 top misses setup at SS by 656.4 ps with its plan, and no metal-only form of the A1 RTL on A0's netlist was
-  found that meets it.
+- The A1 top misses: the three forms whose timing was estimated miss setup at SS (-590.3 ps with the committed plan
+  on ``top_r12_repair2``), and the fourth, on A0's data path, needs 362 spare gates and was not proved. A form with
+  selects of the head's entry built by hand from A0's decode of the head's slot, rather than copied from the A1
+  synthesis, is the one left to try.
 - No top A1 layout exists, and ``bzd_top_a1`` was not run.
