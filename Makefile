@@ -89,12 +89,14 @@ top: lane
 	$(ORFS_TOP) finish
 	$(MAKE) top-eco
 	$(MAKE) top-eco
+	$(MAKE) top-eco
 
 # Repair on the routed top with the layout's own extraction (flow/common/route_eco.tcl), then a new global route and
 # the flow's own detailed routing and final steps on the repaired netlist, as FLOW_VARIANT eco. Its final files then
 # replace the flow's in the top's results, where sign-off, the views and the own checks read them, so each run of
-# this target is one more round on the current final layout. The top takes two rounds: the first balances the
-# register groups on the routed clock, and the second repairs what routing after the first moved.
+# this target is one more round on the current final layout. The top takes three rounds: the first balances the
+# register groups on the routed clock, and the others repair what the new routing after each round moved (top_r13:
+# -6.3 ps after the first, -40.6 ps after the second on one routed select net, +8.5 ps after the third).
 TOP_ECO_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
   do-6_report do-gds
 TOP_FINAL_FILES = odb gds v spef sdc def

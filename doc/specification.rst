@@ -485,9 +485,10 @@ leaf of the same root: the tree builder put some row-end lockup latches on leave
 away, with 82.8 ps of clock slew at TT against 60 ps. A lockup latch may also take a lane tap of the trunk, since the
 latches beside a lane's scan input can lie 70 um from any register leaf. Clocked at the lane pin's arrival, about
 220 ps before the registers, such a latch is transparent while the clock is low, holds its data over the high phase
-and passes it on before the next rising edge, which the shift mode's timing checks. The stage runs twice, since its
-own routing moves setup and slew by up to 15 ps and 30 ps from what its repair saw, and it keeps 20 ps of setup
-margin and 10% of slew in hand. The trunk's cells and nets are marked ``dont_touch``, and the tree builder runs without
+and passes it on before the next rising edge, which the shift mode's timing checks. The stage runs three times, since
+its own routing moves setup and slew from what its repair saw (by up to 15 ps and 30 ps on run ``top_r12``, and by
+34 ps on one routed select net in the second round on ``top_r13``), and it keeps 20 ps of setup margin and 10% of
+slew in hand. The trunk's cells and nets are marked ``dont_touch``, and the tree builder runs without
 ``-repair_clock_nets``, which would otherwise buffer the trunk's long nets again. The spare flops leave the clock net before the tree is built and
 join the register leaf nearest to them afterwards.
 

@@ -40,6 +40,10 @@ top_r12                    bb5eb6e       GDS             met          0         
 top_r12_repair             bb5eb6e       GDS             -4.3 ps      -0.004 ns  met         -         0           -
 top_r12_repair2            bb5eb6e       GDS             +12.1 ps     0          +1.4 ps     -         0           -
 top_r13                    bb5eb6e       GDS             -2.8 ps      -0.003 ns  -           0         0           -
+top_r13_repair             bb5eb6e       GDS             -6.3 ps      -0.006 ns  -           -         0           -
+top_r13_repair2            bb5eb6e       GDS             -40.6 ps     -          -           -         0           -
+top_r13_keep               bb5eb6e       detailed route  -            -          -           -         stopped     -
+top_r13_repair3            bb5eb6e       GDS             +8.5 ps      0          +8.2 ps     -         0           -
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -60,7 +64,9 @@ repair stage on it) carry sign-off's figures at its worst corner, and the DRC co
 ``top_r11`` was stopped in detailed routing; its figures are the flow's after global routing, hold the probe's at FF.
 ``top_r12`` and ``top_r12_repair`` carry sign-off's figures (``--only timing``), ``top_r12_repair2`` (the second
 round of the repair stage) those of its whole recorded sign-off, which passed, and ``top_r13`` the flow's final report
-before any repair stage.
+before any repair stage. ``top_r13_repair`` and ``top_r13_repair2`` carry the flow's final report after the first and
+second rounds of the repair stage on ``top_r13``, ``top_r13_repair3`` (the third round) its whole recorded sign-off,
+and ``top_r13_keep`` (a third round that kept the unchanged signal wires) stopped in detailed routing on DRT-1231.
 
 Each run of the first full pass that decided something has a record beside this table: ``lane_first_layout`` (the outline is too small for
 52%), ``lane_new_outline`` (the resized lane), ``top_first_placement`` (the egress reset gate), ``first_synthesis``

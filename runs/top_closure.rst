@@ -405,8 +405,36 @@ global routing
 The east column is no longer late, and the spread fell from 52 ps to 13 ps. ``top_r13`` was then routed to 0
 violations (no repair stage). On the flow's own extraction of each routed layout, on the flow's slow corner without
 the derate, the lane pins stand at 334.5 to 381.5 ps on ``top_r12`` and 339.1 to 353.1 ps on ``top_r13``: 14 ps
-apart against 47 ps, the latest 28 ps earlier. Its final report reads -2.8 ps of setup before any repair. It has no
-sign-off or flat check yet.
+apart against 47 ps, the latest 28 ps earlier. Its final report reads -2.8 ps of setup before any repair.
+
+Repair rounds on ``top_r13``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair stage of the current flow ran on ``top_r13`` three times, each round on the final layout of the one before,
+at 10 threads for the first two and 7 for the third. Each round reroutes every signal net and keeps the wires of the
+unchanged clock nets. The flow's final report after each round, on the flow's own extraction:
+
+=========================  ==================  ==================  ==================
+Figure                     first round         second round        third round
+=========================  ==================  ==================  ==================
+worst setup                -6.3 ps             -40.6 ps            +8.5 ps
+setup endpoints missed     2                   14                  0
+hold endpoints missed      1                   0                   0
+slew violations            76                  38                  17
+=========================  ==================  ==================  ==================
+
+The second round's worst paths all pass the word's select net behind ``u_merge_end/_07480_`` (OR2x6, 28 loads), which
+the new routing drew with 111 ps of wire delay and 338 ps of slew at ``place8281/A``. The third round repaired them.
+Its layout is ``top_r13_repair3``, and ``make top`` now runs three rounds.
+
+A fourth variant of the third round kept the wires of every signal net whose pins neither changed nor moved and that
+has no pin within 2 um of a new, resized or moved cell (32,805 of 39,351 nets, 72 cells changed). Its detailed routing
+started from 16,380 violations and stopped 29 minutes in on a pin without an access point
+(``g_column[1].u_column/u_stage.out_beat[18]$_DFF_P_/D``, DRT-1231), as routing the changed nets alone did on
+``top_r7``, and the option was dropped. A first attempt of it stopped on the same error at a spare output's pad
+(``spare_g03_nand1/Y``). The third round's first finish steps stopped on a full disk, and were run again from the
+detailed routing's database after old results were removed.
+
 
 Sign-off of ``top_r12_repair2``
 -------------------------------
@@ -446,12 +474,48 @@ The lane pins' spread comes from the east column's branch, which also drives the
 column feed buffers of ``top_r13`` address it. The two spare flops were moved by the repair stage's first round, which
 no longer moves spare flops. Every negative of ``check_negative.sh`` failed as expected.
 
+Sign-off of ``top_r13_repair3``
+-------------------------------
+
+``top_r13_repair3`` replaced ``top_r12_repair2`` as the top's layout. The whole sign-off run on it (``--record``,
+commit 4058f6a with the third round's Makefile and records not yet committed, none of them read by the run) gave
+``SIGNOFF PASS bzd_top`` on 29 checks, with ``frozen``, ``antenna``, ``rebuilt`` and ``faults`` not applicable:
+``drc`` (0 violations on 385 of 1,922 windows), ``lvs``, ``routing`` (622,334 um, 0 of 40,178 nets open), ``ir``
+(1.81% on VDD and 1.68% on VSS), ``equiv``, ``rtl``, ``gatesim``, ``mutants`` (26 of 30, 18 of 20), ``slack``,
+``clocks``, ``electrical`` and ``levels`` (247,930 cells at all levels). Its recorded figures::
+
+    setup_slack_ns=0.008505 hold_slack_ns=0.00822 cell_area_um2=6058.1 wire_length_um=6.2233e+05 power_mw=385.62
+
+Own checks on the same layout and extraction (``make layout-checks``, the scan shift and the four-state run of the
+top):
+
+=============================  ===============================  ======
+Check                          Figure                           Result
+=============================  ===============================  ======
+SLVT share                     19.6%                            pass
+channels                       12.000 and 11.976 um             pass
+spare share and reach          3.37%, 24.2 um                   pass
+spare flops on a register      0 of 46 off an ungated leaf      pass
+leaf                           that clocks other flops
+flat timing, func              setup +8.5 ps at SS, hold +5.3   pass
+                               ps at FF
+flat timing, shift             setup +532.7 ps at SS, hold      pass
+                               +5.4 ps at FF
+flat clock skew                61.5 ps at SS, 57.2 ps at FF     pass
+flat clock insertion           608.9 ps at SS, 446.5 ps at FF   fail
+lane pin arrival               latest 347.7 ps at SS            fail
+lane pins apart                6.1 ps at SS, 6.8 ps at FF       pass
+scan shift                     running at this commit           -
+four-state, top netlist        running at this commit           -
+=============================  ===============================  ======
+
+The column feed buffers brought the lane pins within 6.1 ps of each other and the latest 26.4 ps earlier than on
+``top_r12_repair2``, and the flat insertion fell from 633.4 ps to 608.9 ps. The spare flops stayed on their register
+leaves. Every negative of ``check_negative.sh`` failed as expected.
+
 Open
 ----
 
-- The lane clock pins and the flat insertion: the trunk reaches the lane pins 337.8 to 374.1 ps after ``core_clk`` at
-  SS on ``top_r12_repair2``, against 290 ps, with the east column late behind the register roots on its branch. The
-  flat limit of 595 ps cannot be met by balancing alone. The column feed buffers of ``top_r13`` take the latest pin
-  28 ps earlier once routed, which still leaves it above 290 ps.
-- Two spare flops of ``top_r12_repair2`` sit on a leaf of lockup latches alone, where the first round of the repair
-  stage moved them. The stage no longer moves spare flops.
+- The lane clock pins and the flat insertion: the trunk reaches the lane pins up to 347.7 ps after ``core_clk`` at SS
+  on ``top_r13_repair3``, against 290 ps, after three trunk designs and the column feed buffers, and the flat
+  insertion is 608.9 ps against 595 ps. Both stay in ``signoff/pending``.
