@@ -177,6 +177,10 @@ File                           Content
 ``manifest.txt``               each file's SHA-256 and origin, the sign-off verdict and the commit of the sources
 =============================  =======================================================================================
 
+On the current layouts (``lane_r7p``, its A1, and ``top_r13_repair3``) ``make handoff-a0-lane``,
+``handoff-a0-top`` and ``handoff-a1-lane`` build their folders, each with its sign-off run's ``SIGNOFF PASS`` in the
+manifest. ``make handoff`` as a whole stops at ``a1/bzd_top``, since A1 of the top has no layout (see below).
+
 Here ``NAME`` is ``bzd_lane`` or ``bzd_top`` and ``CORNER`` is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.7 V,
 25 C) or ``fast`` (FF, 0.77 V, 0 C). ``build/handoff/manifest.txt`` joins the four levels' manifests. The kit has one
 set of extraction rules, so the three SPEF files of a level are equal. The Liberty views are written from the flow's
@@ -187,6 +191,9 @@ What is not signed off
 ----------------------
 
 A level is signed off only when its sign-off run gives ``SIGNOFF PASS`` and the project's own checks pass, and the
-design only when every level is. The manifest records each level's verdict and the checks that did not pass. The
+design only when every level is. Both A0 levels pass the sign-off command, but the top misses two of the project's
+own clock targets: its lane clock pins are reached up to 347.7 ps after ``core_clk`` at SS against 290 ps, and the
+flat insertion from ``core_clk`` to any flop is 608.9 ps against 595 ps, which the chip's clock budget must allow for.
+A1 of the lane is signed off; A1 of the top has no layout, so the chip can take only A0 of the top. The manifest records each level's verdict and the checks that did not pass. The
 current state of every target, with what is open and why, is kept in the Targets table and the Open section of the
 README, and every miss with its figure in ``signoff/pending``.

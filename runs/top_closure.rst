@@ -509,7 +509,27 @@ scan shift                     running at this commit           -
 four-state, top netlist        running at this commit           -
 =============================  ===============================  ======
 
-The column feed buffers brought the lane pins within 6.1 ps of each other and the latest 26.4 ps earlier than on
+Report excerpts of the same run. The worst paths of the functional mode (``timing/func/*/setup.rpt`` and
+``hold.rpt`` of the sign-off run)::
+
+    SS setup  +8.5 ps    u_merge_end/u_stage.spare_valid -> u_merge_end/u_stage.out_beat[36]
+    SS hold   +32.5 ps   g_column[0].u_column/u_stage.out_beat[145] -> ...out_beat[148]
+    FF setup  +229.0 ps  g_lane[5].u_lane -> g_row_end[1].u_lockup.q[7]
+    FF hold   +8.2 ps    u_merge_end/u_input.out_beat[118] -> u_merge_end/u_stage.spare_beat[118]
+
+The clock arrival at each lane clock pin on the flow's own extraction of ``top_r13_repair3``, slow and fast corners
+without the derate, from a probe script on the flow's final database that is not part of the repository (the flat
+check above, on sign-off's extraction with the derate, reads 347.7 ps at the latest)::
+
+    lane      0      1      2      3      4      5
+    slow    342.2  341.3  347.4  342.1  341.4  347.3 ps
+    fast    262.9  260.4  267.0  262.8  260.4  266.9 ps
+
+Global routing of the third round (``5_0_eco.log``), by layer: M2 24.9%, M3 10.8%, M4 26.1%, M5 8.2%, M6 9.5% and
+M7 0.04% of the resource used, with no overflow on any layer, 671,452 um of wire.
+
+``runs/top_routed.png`` is this layout's final database drawn by ``scripts/layout_picture.tcl``. The column feed
+buffers brought the lane pins within 6.1 ps of each other and the latest 26.4 ps earlier than on
 ``top_r12_repair2``, and the flat insertion fell from 633.4 ps to 608.9 ps. The spare flops stayed on their register
 leaves. Every negative of ``check_negative.sh`` failed as expected.
 
