@@ -505,8 +505,8 @@ flat clock skew                61.5 ps at SS, 57.2 ps at FF     pass
 flat clock insertion           608.9 ps at SS, 446.5 ps at FF   fail
 lane pin arrival               latest 347.7 ps at SS            fail
 lane pins apart                6.1 ps at SS, 6.8 ps at FF       pass
-scan shift                     running at this commit           -
-four-state, top netlist        running at this commit           -
+scan shift                     16 chains, 54,043 flops          pass
+four-state, top netlist        no unknown output                pass
 =============================  ===============================  ======
 
 Report excerpts of the same run. The worst paths of the functional mode (``timing/func/*/setup.rpt`` and
