@@ -458,7 +458,10 @@ Open
   register in the synthesized polarity. Holding the inverted value instead would save the inverter, and ``equiv``
   was not tried on that.
 - The A1 top misses: the three forms whose timing was estimated miss setup at SS (-590.3 ps with the committed plan
-  on ``top_r12_repair2``), and the fourth, on A0's data path, needs 362 spare gates and was not proved. A form with
-  selects of the head's entry built by hand from A0's decode of the head's slot, rather than copied from the A1
-  synthesis, is the one left to try.
+  on ``top_r12_repair2``), and the fourth, on A0's data path, needs 362 spare gates and was not proved. Selects of
+  the head's entry built by hand would need a decode of the head's slot of their own: a simulation of the A0 netlist
+  of ``top_r12_repair2`` on 1,024 vectors found no net with any slot's decode (or its inverse), since synthesis
+  folded it into wider gates, so that form needs about 100 spare gates at least. A metal-only A1 of the top within
+  the specification's estimate needs a provision in A0's end stage, such as a select that A1 can reach with one
+  connection, which is a change of the signed-off A0.
 - No top A1 layout exists, and ``bzd_top_a1`` was not run.
