@@ -72,7 +72,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL joins the lane chains, and the top's own flops and the lockup latch are stitched after global placement"
+reason = "the RTL joins the lane chains through lockup latches, and the top's own flops are stitched after global placement"
 
 [[allow]]
 what = "latch"
@@ -122,3 +122,8 @@ scheme = "other"
 from = ["u_register_lockup.q*"]
 to = ["g_lane[*].u_lane.scan_in"]
 reason = "the lockup latch hands chain 15 from the register domain to the first lane chain, which the lane reads only while scan_en shifts and the tester drives both clocks"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]"]
+reason = "tuser[23:21] are reserved and 0 on every beat in A1 too, as the interface specification states, so synthesis drives them from ties"
