@@ -42,7 +42,7 @@ include eco/eco.mk
 # hand-off views and reports of both revisions
 include handoff.mk
 
-.PHONY: test lane top top-eco views signoff bumps model cases clean
+.PHONY: test lane top top-eco views signoff release bumps model cases clean
 .PHONY: ci-bench-lane ci-bench-top ci-four-state ci-lane-place ci-early ci-floorplan lane-views scan-shift four-state layout-checks
 
 # continuous integration
@@ -122,12 +122,18 @@ views: top
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/bzd_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/bzd_top.spef
 
-# sign-off from a clean build, the lane first since the top reads its run; every check runs, and any failure fails
+# Sign-off from a clean build: A0 of both levels, then A1 made on them, the lane first since the top reads its views.
+# Every check runs, and any failure fails.
 signoff: clean
 	$(MAKE) views
+	$(MAKE) a1-lane
+	$(MAKE) a1-top
 	status=0; \
 	$(SIGNOFF) signoff/bzd_lane.toml || status=1; \
 	$(SIGNOFF) signoff/bzd_top.toml || status=1; \
+	$(SIGNOFF) signoff/bzd_lane_a1.toml -D a1=$(A1_DIR) || status=1; \
+	$(SIGNOFF) signoff/bzd_top_a1.toml -D a1=$(A1_DIR) || status=1; \
+	$(MAKE) a1-xor || status=1; \
 	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(LANE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
@@ -190,5 +196,14 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# the release bars on the four sign-off runs of make signoff, which fail on any open item
+release:
+	status=0; \
+	$(SIGNOFF) --release signoff/bzd_lane.toml --out $(SIGNOFF_OUT)/release_bzd_lane || status=1; \
+	$(SIGNOFF) --release signoff/bzd_top.toml --out $(SIGNOFF_OUT)/release_bzd_top || status=1; \
+	$(SIGNOFF) --release signoff/bzd_lane_a1.toml -D a1=$(A1_DIR) --out $(SIGNOFF_OUT)/release_bzd_lane_a1 || status=1; \
+	$(SIGNOFF) --release signoff/bzd_top_a1.toml -D a1=$(A1_DIR) --out $(SIGNOFF_OUT)/release_bzd_top_a1 || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(LANE_WORK) $(TOP_WORK) $(TOP_VIEWS) $(SIGNOFF_OUT)
+	rm -rf $(LANE_WORK) $(TOP_WORK) $(TOP_VIEWS) $(SIGNOFF_OUT) $(A1_DIR)

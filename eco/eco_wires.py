@@ -30,6 +30,28 @@ class Failure(Exception):
     pass
 
 
+# Detailed routing in this session. An error of the router, whose text the router writes to its log and not to the
+# caught value, fails the stage with that text, and so does any violation left in its report: a Tcl command evaluated
+# from Python does not stop the script when it fails.
+def detailed_route(design, report):
+    if os.path.exists(report):
+        os.remove(report)
+    transcript = report + ".log"
+    design.evalTclString("set ::eco_status [catch {tee -file %s {detailed_route -droute_end_iter 64 -output_drc %s "
+                         "-verbose 1}} ::eco_error]" % (transcript, report))
+    if design.evalTclString("set ::eco_status") != "0":
+        code = design.evalTclString("set ::eco_error")
+        lines = [line.strip() for line in open(transcript) if code in line] if os.path.isfile(transcript) else []
+        raise Failure("detailed routing stopped: %s" % (lines[-1] if lines else code))
+    if not os.path.isfile(report):
+        raise Failure("the router wrote no violation report %s" % report)
+    with open(report) as handle:
+        count = sum(1 for line in handle if line.startswith("violation type:"))
+    if count:
+        raise Failure("%d routing violations left, in %s" % (count, report))
+    log("detailed routing ended with no violations (%s)" % os.path.basename(report))
+
+
 def log(text):
     print("eco: " + text, flush=True)
 
@@ -368,7 +390,7 @@ def route(design):
     design.evalTclString("set_global_routing_layer_adjustment %s-%s 0.25" % (MIN_LAYER, MAX_LAYER))
     design.evalTclString("set_routing_layers -signal %s-%s" % (MIN_LAYER, MAX_LAYER))
     design.evalTclString("global_route -congestion_report_file %s/congestion_eco.rpt -verbose" % REPORTS)
-    design.evalTclString("detailed_route -droute_end_iter 64 -output_drc %s/eco_route_drc.rpt -verbose 1" % REPORTS)
+    detailed_route(design, os.path.join(REPORTS, "eco_route_drc.rpt"))
 
     # Each VIA12's M2 pad joins the routed wiring for a second run, in a session of its own because the router keeps
     # its first reading of the database. That run repairs what the pads break (corner spacing, minimum area), since
@@ -392,8 +414,7 @@ def repair(design):
     block = design.getBlock()
     design.evalTclString("set_thread_count %d" % THREADS)
     design.evalTclString("set_routing_layers -signal %s-%s" % (MIN_LAYER, MAX_LAYER))
-    design.evalTclString("detailed_route -droute_end_iter 64 -output_drc %s/eco_route_pads_drc.rpt -verbose 1"
-                         % REPORTS)
+    detailed_route(design, os.path.join(REPORTS, "eco_route_pads_drc.rpt"))
     bare = []
     for name in sorted(touched):
         net = block.findNet(name)

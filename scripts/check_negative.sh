@@ -275,6 +275,10 @@ run clock_missing "clock tree not measured" -- env "${flat[@]}" CHECK_SCOPE=top 
 run timing_missing "flat timing not measured" -- env "${flat[@]}" CHECK_SCOPE=top CHECK_MODE=func \
   CHECK_LANE_SPEF="$work/missing.spef" CHECK_TOP_SPEF="$top_spef" sta -exit -no_init "$scripts/flat_timing.tcl"
 
+# the ECO routing stage's check of the router's report, on a report with two violations
+run eco_route_report eco_route_report -- env ROUTE_REPORT_BAD=1 openroad -no_splash -exit -python \
+  "$root/eco/route_report_check.py"
+
 if [ $status -ne 0 ]; then
   echo "check_negative: a check passed or failed for another reason on a bad input"
   exit 1
