@@ -123,12 +123,12 @@ views: top
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/bzd_top.spef
 
 # Sign-off from a clean build: A0 of both levels, then A1 made on them, the lane first since the top reads its views.
-# Every check runs, and any failure fails.
+# Every check runs, and any failure fails, a failed A1 build too.
 signoff: clean
 	$(MAKE) views
-	$(MAKE) a1-lane
-	$(MAKE) a1-top
 	status=0; \
+	$(MAKE) a1-lane || status=1; \
+	$(MAKE) a1-top || status=1; \
 	$(SIGNOFF) signoff/bzd_lane.toml || status=1; \
 	$(SIGNOFF) signoff/bzd_top.toml || status=1; \
 	$(SIGNOFF) signoff/bzd_lane_a1.toml -D a1=$(A1_DIR) || status=1; \

@@ -177,9 +177,9 @@ File                           Content
 ``manifest.txt``               each file's SHA-256 and origin, the sign-off verdict and the commit of the sources
 =============================  =======================================================================================
 
-On the current layouts (``lane_r7p``, its A1, and ``top_r13_repair3``) ``make handoff-a0-lane``,
-``handoff-a0-top`` and ``handoff-a1-lane`` build their folders, each with its sign-off run's ``SIGNOFF PASS`` in the
-manifest. ``make handoff`` as a whole stops at ``a1/bzd_top``, since A1 of the top has no layout (see below).
+On the current layouts (``lane_r7p``, its A1, ``top_r13_repair3`` and its A1 ``a1_top_r13``) ``make handoff``
+builds all four folders. The manifests of ``a0/bzd_lane``, ``a0/bzd_top`` and ``a1/bzd_lane`` carry their sign-off
+runs' ``SIGNOFF PASS``; that of ``a1/bzd_top`` carries ``SIGNOFF FAIL`` with the checks that failed (see below).
 
 Here ``NAME`` is ``bzd_lane`` or ``bzd_top`` and ``CORNER`` is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.7 V,
 25 C) or ``fast`` (FF, 0.77 V, 0 C). ``build/handoff/manifest.txt`` joins the four levels' manifests. The kit has one
@@ -194,6 +194,9 @@ A level is signed off only when its sign-off run gives ``SIGNOFF PASS`` and the 
 design only when every level is. Both A0 levels pass the sign-off command, but the top misses two of the project's
 own clock targets: its lane clock pins are reached up to 347.7 ps after ``core_clk`` at SS against 290 ps, and the
 flat insertion from ``core_clk`` to any flop is 608.9 ps against 595 ps, which the chip's clock budget must allow for.
-A1 of the lane is signed off; A1 of the top has no layout, so the chip can take only A0 of the top. The manifest records each level's verdict and the checks that did not pass. The
+A1 of the lane is signed off. A1 of the top (``a1_top_r13``) fails its sign-off: setup misses by 697.1 ps at SS,
+93.3 ps at FF, on the egress word's select, 81 pins break the slew limit, and eight M2 rule violations remain in its
+GDS. It must not be taped out; the chip can take only A0 of the top, and A1's egress behaviour needs a provision in
+A0's end stage first. The manifest records each level's verdict and the checks that did not pass. The
 current state of every target, with what is open and why, is kept in the Targets table and the Open section of the
 README, and every miss with its figure in ``signoff/pending``.

@@ -448,6 +448,102 @@ Tool changes found on the way
   ``spare_g21_nand5``) are no longer free, and the lane's plan made with the changed tools is identical to the
   committed one.
 
+A1 layout of the top (run ``a1_top_r13``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make a1-top`` ran on ``top_r13_repair3`` at commit a1e2fbd with eight threads, with A1 synthesized again from the
+committed patch and the A1 lane of ``lane_r7p``. The plan is the committed one, proved again on this base::
+
+    points: 8935 in the base, 631 differ; new registers: none
+    select: 70 base nets of the old term, 610 points, 9 nets turned, 139 pins moved to 8 nets
+    spares: 10 INVx4, 9 NAND2x2, 2 NOR2x2, 0 flops
+    groups: spare_g02 1, spare_g09 4, spare_g11 7, spare_g74 3, spare_g76 5, spare_g77 1
+    longest new wire: 92.0 um at spare_g76_inv1/Y
+    patched: 8889 points, proved equivalent
+
+The plan touches 83 nets. The scratch session held 17,922 nets around them with 603 landing terminals, and its
+detailed routing converged to 0 violations in ten iterations (1,067 after the first). The pads' run then stopped at
+70% with ``[ERROR DRT-1231] Pin PIN/eco_landing_500 does not have access point`` (a landing of
+``u_merge_end/_05110_`` at (526.689, 160.767) um). ``eco_wires.py`` evaluated the router from Python, where a failing
+Tcl command does not stop the script, so the splice went on with the first run's wiring and no pads' repair::
+
+    eco: VIA12 against A0: 0 added, 0 removed, 200 now on another net, 0 added with M1 outside a pin
+
+The flow's final report and GDS followed (about 45 minutes in all). The whole sign-off run on this database
+(``bzd_top_a1``, below) found what the pads' run would have had to repair, eight M2 violations::
+
+    Corner Spacing/M2: eco_a1_19 and u_merge_end/_06459_ at 546.867 153.999 um
+    Corner Spacing/M2: u_merge_end/_03760_ and u_merge_end/net8416 at 525.375 156.771 um
+    Corner Spacing/M2: u_merge_end/_03761_ and u_merge_end/_05201_ at 562.095 145.899 um
+    Corner Spacing/M2: u_merge_end/_03763_ and u_merge_end/_05974_ at 520.024 138.375 um
+    Corner Spacing/M2: u_merge_end/_05110_ and u_merge_end/net12984 at 527.751 157.581 um
+    Lef58EolKeepOut/M2: spare_g02_low0 and u_merge_end/_04780_ at 592.164 152.622 um (three markers)
+
+Each of the five corners is a kept A0 ``VIA12`` whose enclosure now meets the line end of a held net that A0's M2
+of the via passed alongside. At (546.885, 154.017) um A0 drew the pad of ``spare_g11_nor1_y`` from x 546.854, past
+the end of ``u_merge_end/_06459_`` at x 546.863 on the next track, 18 nm below: spacing along a side. In A1 the pad
+net is gone and the via's own enclosure starts at x 546.871, 8 nm across and 18 nm up from that line end, under the
+corner spacing of 20 nm. The end-of-line marker is two vias of one A0 tie wire, 54 nm apart on one track, that A1
+puts on different nets: their enclosures stand 26 nm apart end to end, whatever is wired to them, so that spare
+(``spare_g02_inv0``) cannot take a new input in a revision that keeps M1.
+
+Changes of ``eco_wires.py`` tried on this database, in the ECO's own folder:
+
+- The pads' run again with the unreachable terminal taken out: it converged to 0 violations, but lost the landing
+  of ``u_merge_end/_03763_`` on ``u_merge_end/_09935_/C`` at (526.473, 138.861) um, which the splice's check found
+  open (``ECO FAIL``). The router reports no open.
+- Pads in the shape of A0's M2 along the via's track, up to 90 nm from the cut, as the landing terminals themselves,
+  with no pads' run: on the lane (a copy of ``make a1-lane`` in another folder) sign-off found five M2 shorts,
+  among them the pads of two vias of one A0 tie wire that A1 puts on different nets and that both followed the
+  wire (``eco_a1_4`` and ``u_ctl/_0105_`` at 88.587, 109.197 um). With each pad stopped
+  20 nm short of the midpoint to such a via, the top's routing stayed at 20 violations from the eighth to the
+  twelfth iteration and was stopped.
+
+Neither is kept. ``eco_wires.py`` now fails the stage on any error of the router, with the router's own message
+(captured with ``tee``), and on any violation left in its report. ``eco/route_report_check.py`` runs that check on a
+report with two violations, and ``scripts/check_negative.sh`` sees it fail. With it, the stage (``make a1-top-patch``,
+six threads, at commit 1aea542) routed the touched nets to 0 violations again and then stopped in the pads' run::
+
+    ECO FAIL: detailed routing stopped: [ERROR DRT-1231] Pin PIN/eco_landing_500 does not have access point
+
+Sign-off of the A1 top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of ``signoff/bzd_top_a1.toml`` on this database (``-j 6``, 76 minutes beside other runs, recorded in
+``runs/signoff.csv``) gave
+``SIGNOFF FAIL bzd_top_a1``. It passed ``frozen`` (no cell added, removed, resized or moved, clock tree and every
+layer up to M1 as in A0), ``equiv`` and ``rtl`` against the A1 RTL, ``lvs``, ``ir``, ``gatesim``, the A1 bench
+(16 of 16, 2,532 output bytes per thousand cycles) and ``mutants`` on the patched RTL (26 of 30 and 18 of 20 caught or
+hung, against bars of 26 and 14). It failed four checks::
+
+    FAIL  electrical   slew/func/SS: 81 pins over; worst u_merge_end/place8189/A 0.8154 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.69712 ns, u_merge_end/g_entry[3].error_q[0]$_DFF_P_/QN to
+                       u_merge_end/u_stage.out_beat[36]$_DFF_P_/D; 615 of 16279 endpoints miss, by 270.3 ns in all
+                       setup/func/TT: -0.29373 ns; setup/func/FF: -0.093275 ns (93 endpoints)
+    FAIL  routing      rules/Corner_Spacing/M2: 5; rules/Lef58EolKeepOut/M2: 3
+    FAIL  drc          rule/M2.S.6: 4 (corner-to-corner 20 nm) at (546.87, 154.00), (525.38, 156.77),
+                       (527.75, 157.58) and one more; rule/V1.S.3: 1 at (527.75, 157.58)
+    SIGNOFF FAIL bzd_top_a1 (not signed off): 26 passed; failed: routing, drc, slack, electrical
+
+The deck's markers are the router check's corners, on the 385 of 1,922 windows that the check draws.
+
+Hold is met (+8.5 ps). The worst setup path at SS, from the run's report, runs through A0's status turn to the
+picked entry's format error and on through the plan's first spare inverter to the word's select trees::
+
+    0.5913 ^ u_merge_end/g_entry[3].error_q[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    ...       request terms, the turn's buffer tree and the 16-entry pick
+    1.4331 ^ u_merge_end/_08558_/Y (OR4x1_ASAP7_75t_SL)          5 loads
+    1.5218 v spare_g02_inv0/Y (INVx4_ASAP7_75t_L)               28 loads
+    1.6856 v u_merge_end/_07480_/Y (OR2x6_ASAP7_75t_L)          18 loads
+    1.9389 v u_merge_end/load_slew13570/Y (BUFx16f_ASAP7_75t_R)  34 loads
+    ...       three AO221, an OR4, an AO21 and two buffers
+    2.3703 v u_merge_end/u_stage.out_beat[36]$_DFF_P_/D         slack -0.6971
+
+The layer XOR against A0 (``make a1-xor``) is empty below V1, with equal shape counts on all 20 layers there::
+
+    M1           19/0         11791631     11791631        0        0
+    XOR PASS: 20 layers below V1 equal
+
 Open
 ----
 
@@ -464,4 +560,9 @@ Open
   folded it into wider gates, so that form needs about 100 spare gates at least. A metal-only A1 of the top within
   the specification's estimate needs a provision in A0's end stage, such as a select that A1 can reach with one
   connection, which is a change of the signed-off A0.
-- No top A1 layout exists, and ``bzd_top_a1`` was not run.
+- The A1 top's layout (``a1_top_r13``) fails sign-off (above): setup at SS by 697.1 ps, slew on 81 pins behind the
+  spare inverters that drive 20 to 80 loads, and eight M2 violations. The database was made by ``eco_wires.py`` as
+  at commit a1e2fbd, whose pads' run stopped unnoticed; the committed stage stops there, so ``make a1-top`` does not
+  rebuild it. Routing it clean needs pads that follow A0's M2 where a held net ran alongside, and spare inputs that
+  stand clear of the tie wire's other vias on their track (``spare_g02_inv0``): ``base_dump.tcl`` does not yet
+  judge the second.

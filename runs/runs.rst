@@ -34,7 +34,7 @@ lane_r7p                   f926158       GDS             +75.4 ps     0         
 top_r9                     bb5eb6e       clock tree      -            -          -           -         not routed  -
 top_r10                    bb5eb6e       GDS             -43.1 ps     -0.579 ns  -22.1 ps    0         0           -
 top_r10_repair             bb5eb6e       GDS             -47.7 ps     -0.299 ns  -8.4 ps     -         0           -
-top_r10_keep               bb5eb6e       GDS             -24.9 ps     -0.068 ns  -         -         0           -
+top_r10_keep               bb5eb6e       GDS             -24.9 ps     -0.068 ns  -           -         0           -
 top_r11                    bb5eb6e       global route    -133.1 ps    -0.133 ns  +9.4 ps     0         killed      -
 top_r12                    bb5eb6e       GDS             met          0          -14.4 ps    0         0           -
 top_r12_repair             bb5eb6e       GDS             -4.3 ps      -0.004 ns  met         -         0           -
@@ -44,6 +44,7 @@ top_r13_repair             bb5eb6e       GDS             -6.3 ps      -0.006 ns 
 top_r13_repair2            bb5eb6e       GDS             -40.6 ps     -          -           -         0           -
 top_r13_keep               bb5eb6e       detailed route  -            -          -           -         stopped     -
 top_r13_repair3            bb5eb6e       GDS             +8.5 ps      0          +8.2 ps     -         0           -
+a1_top_r13                 bb5eb6e+A1    GDS             -697.1 ps    -270.3 ns  +8.5 ps     -         8           6,058 um2
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -67,6 +68,8 @@ round of the repair stage) those of its whole recorded sign-off, which passed, a
 before any repair stage. ``top_r13_repair`` and ``top_r13_repair2`` carry the flow's final report after the first and
 second rounds of the repair stage on ``top_r13``, ``top_r13_repair3`` (the third round) its whole recorded sign-off,
 and ``top_r13_keep`` (a third round that kept the unchanged signal wires) stopped in detailed routing on DRT-1231.
+``a1_top_r13`` is revision A1 made on ``top_r13_repair3`` by ``make a1-top`` at commit a1e2fbd (the A1 patch of the
+RTL of bb5eb6e, ``bb5eb6e+A1``), with the figures of its whole recorded sign-off, which failed (``runs/a1_eco.rst``).
 
 Each run of the first full pass that decided something has a record beside this table: ``lane_first_layout`` (the outline is too small for
 52%), ``lane_new_outline`` (the resized lane), ``top_first_placement`` (the egress reset gate), ``first_synthesis``
