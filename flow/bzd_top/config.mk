@@ -131,6 +131,13 @@ export CLOCK_TRUNK_RULE = 0.16 0.072
 export CLOCK_TOP_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STEP = 20
+# Lockup latches farther than CLOCK_LOCKUP_REACH um from their clock driver get
+# a leaf buffer of their own, one for each cluster no wider than
+# CLOCK_LOCKUP_SPAN um in half perimeter (clock_lockups.tcl): on top_r15, 17
+# latches on the tree's far leaves broke the clock slew limit at TT.
+export CLOCK_LOCKUP_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_LOCKUP_REACH = 20
+export CLOCK_LOCKUP_SPAN = 40
 # clock gates of this many registers or more get a root of their own
 export CLOCK_GATE_OWN_ROOT = 200
 export SKIP_CTS_REPAIR_TIMING = 1
