@@ -27,9 +27,10 @@ RAM_LIBS := $(foreach ram,$(RAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).l
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so only the command line can add to it.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# Threads of each stage, fixed so that make -j builds what a serial make builds. make signoff runs at most 15 at
-# once: the top's flow beside a lane sign-off run and the lane's A1, or the top's sign-off beside the top's A1, its
-# views and the simulations.
+# Threads of each stage, fixed so that make -j builds what a serial make builds. make signoff runs about 15 at
+# once: the top's flow beside a lane sign-off run and the lane's A1; the top's sign-off beside the top's A1; then the
+# A1 top's sign-off beside the top's views and the simulations (one thread each). Sign-off jobs change only how
+# fast a run ends, not what it finds.
 LANE_THREADS = 4
 TOP_THREADS = 8
 VIEW_THREADS = 3
@@ -38,6 +39,7 @@ ECO_TOP_THREADS = 8
 XOR_THREADS = 3
 SIGNOFF_JOBS_LANE = 4
 SIGNOFF_JOBS_TOP = 6
+SIGNOFF_JOBS_TOP_A1 = 10
 
 # The flow builds exactly the RTL that the design descriptions list. Its own steps run one at a time (-j1) also
 # under make -j, and a NUM_CORES that a stage gives after this one wins.
@@ -107,7 +109,10 @@ endef
 lane-views:
 	$(lane_views)
 
-top_flow = $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) finish
+# With a repair round to come, the flow stops at its final report: the round writes the GDS of its own layout, and
+# the flow's would only be replaced (about 17 minutes of the GDS merge saved).
+top_flow = $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) $(if $(filter 0,$(TOP_REPAIR_ROUNDS)),finish,$(TOP_RESULTS)/6_final.v \
+  $(TOP_RESULTS)/6_final.sdc)
 
 top: lane
 	$(top_flow)
@@ -238,9 +243,10 @@ cases:
 # failed or was skipped.
 STAMPS = build/stamps
 SIGNOFF_TIMES = build/signoff_times.log
-BUILD_STAMPS = $(addprefix $(STAMPS)/,lane-flow lane-views top-flow top-repair a1-sources a1-lane a1-top)
+BUILD_STAMPS = $(addprefix $(STAMPS)/,lane-flow lane-views top-flow top-repair a1-sources a1-lane a1-top-synth a1-top)
 SIGNOFF_STAGES = lane-flow lane-views lane-floorplan lane-signoff ci-four-state a1-sources a1-lane lane-a1-signoff \
-  top-flow top-repair top-views top-signoff scan-shift four-state a1-top top-a1-signoff a1-xor layout-checks
+  top-flow top-repair top-views top-signoff scan-shift four-state a1-top-synth a1-top top-a1-signoff a1-xor \
+  layout-checks
 
 # a stage of make signoff: (name, commands)
 define stage
@@ -259,7 +265,8 @@ $(STAMPS)/start: clean
 	mkdir -p $(STAMPS)
 	@echo "$$(date -u '+%F %T') start make signoff on $$(git rev-parse --short HEAD 2>/dev/null)," \
 	  "threads: lane $(LANE_THREADS), top $(TOP_THREADS), views $(VIEW_THREADS), eco $(ECO_LANE_THREADS) and $(ECO_TOP_THREADS)," \
-	  "xor $(XOR_THREADS), sign-off $(SIGNOFF_JOBS_LANE) and $(SIGNOFF_JOBS_TOP); top repair rounds: $(TOP_REPAIR_ROUNDS)" \
+	  "xor $(XOR_THREADS), sign-off $(SIGNOFF_JOBS_LANE), $(SIGNOFF_JOBS_TOP) and $(SIGNOFF_JOBS_TOP_A1);" \
+	  "top repair rounds: $(TOP_REPAIR_ROUNDS)" \
 	  | tee -a $(SIGNOFF_TIMES)
 	date +%s > $@
 
@@ -299,7 +306,7 @@ $(STAMPS)/top-flow: $(STAMPS)/lane-views $(STAMPS)/lane-floorplan
 $(STAMPS)/top-repair: $(STAMPS)/top-flow
 	$(call stage,top-repair,$(top_repair_rounds))
 
-$(STAMPS)/top-views: $(STAMPS)/top-repair
+$(STAMPS)/top-views: $(STAMPS)/top-repair $(STAMPS)/top-signoff
 	$(call stage,top-views,$(top_views))
 
 # The top's sign-off looks for the lane's own run by the lane's GDS (levels, and DRC inside the lane), so it waits
@@ -307,20 +314,25 @@ $(STAMPS)/top-views: $(STAMPS)/top-repair
 $(STAMPS)/top-signoff: $(STAMPS)/top-repair $(STAMPS)/lane-signoff
 	$(call stage,top-signoff,$(SIGNOFF) -j $(SIGNOFF_JOBS_TOP) signoff/bzd_top.toml)
 
-$(STAMPS)/scan-shift: $(STAMPS)/top-repair
+$(STAMPS)/scan-shift: $(STAMPS)/top-repair $(STAMPS)/top-signoff
 	$(call stage,scan-shift,$(scan_shift))
 
-$(STAMPS)/four-state: $(STAMPS)/top-repair $(STAMPS)/ci-four-state
+$(STAMPS)/four-state: $(STAMPS)/top-repair $(STAMPS)/ci-four-state $(STAMPS)/top-signoff
 	$(call stage,four-state,$(four_state_netlist))
 
-# The A1 top's routing session (12.6 GB, once killed beside a sign-off run) runs beside the top's sign-off (up to
-# 10 GB at -j 6), its views and the simulations, about 32 GB in all. Waiting for the sign-off would add 76 minutes
-# to the longest chain.
-$(STAMPS)/a1-top: $(STAMPS)/top-repair $(STAMPS)/a1-lane
-	$(call stage,a1-top,$(a1_top))
+# A1 of the top is synthesized as soon as the lane's A1 views are written, and made on A0 once A0 is repaired. Its
+# routing session (up to 14.4 GB, once killed beside a sign-off run) runs beside the top's sign-off (up to 10 GB at
+# -j 6), about 25 GB in all; the top's views and the simulations wait for that sign-off. Waiting for the sign-off
+# would add about 76 minutes to the longest chain.
+$(STAMPS)/a1-top-synth: $(STAMPS)/a1-lane
+	$(call stage,a1-top-synth,$(a1_top_synth))
 
+$(STAMPS)/a1-top: $(STAMPS)/top-repair $(STAMPS)/a1-top-synth
+	$(call stage,a1-top,$(a1_top_layout))
+
+# The last stage of the longest chain runs with the top's sign-off finished or nearly so, and takes more jobs.
 $(STAMPS)/top-a1-signoff: $(STAMPS)/a1-top $(STAMPS)/lane-a1-signoff
-	$(call stage,top-a1-signoff,$(SIGNOFF) -j $(SIGNOFF_JOBS_TOP) signoff/bzd_top_a1.toml -D a1=$(A1_DIR))
+	$(call stage,top-a1-signoff,$(SIGNOFF) -j $(SIGNOFF_JOBS_TOP_A1) signoff/bzd_top_a1.toml -D a1=$(A1_DIR))
 
 $(STAMPS)/a1-xor: $(STAMPS)/a1-lane $(STAMPS)/a1-top
 	$(call stage,a1-xor,$(a1_xor))

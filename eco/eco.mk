@@ -170,8 +170,8 @@ a1_top_plan = $(call a1_plan,$(A1_TOP_RESULTS),$(A1_TOP_BASE),bzd_top,$(LANE_RES
 a1_top_route = $(ORFS_A1_TOP) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco \
   ECO_PLAN=$(A1_TOP_RESULTS)/plan.tcl
 
-a1_top = $(a1_top_synth) && $(a1_top_plan) && $(a1_top_route) && \
-  $(call a1_final,$(A1_TOP_RESULTS),$(ORFS_A1_TOP),bzd_top)
+a1_top_layout = $(a1_top_plan) && $(a1_top_route) && $(call a1_final,$(A1_TOP_RESULTS),$(ORFS_A1_TOP),bzd_top)
+a1_top = $(a1_top_synth) && $(a1_top_layout)
 
 a1-top-synth: $(A1_STAMP)
 	$(a1_top_synth)
