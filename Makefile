@@ -223,6 +223,8 @@ for corner in SS FF; do \
       sta -exit -no_init scripts/flat_timing.tcl || status=1; \
   done; \
 done; \
+$(PYTHON) scripts/trunk_nets.py --def $(TOP_RESULTS)/6_final.def --spef $(SIGNOFF_OUT)/bzd_top/parasitics/SS.spef \
+  || status=1; \
 scripts/check_negative.sh || status=1; \
 exit $$status
 endef

@@ -276,6 +276,15 @@ run clock_missing "clock tree not measured" -- env "${flat[@]}" CHECK_SCOPE=top 
 run timing_missing "flat timing not measured" -- env "${flat[@]}" CHECK_SCOPE=top CHECK_MODE=func \
   CHECK_LANE_SPEF="$work/missing.spef" CHECK_TOP_SPEF="$top_spef" sta -exit -no_init "$scripts/flat_timing.tcl"
 
+# the trunk report on a copy of the top's DEF whose nets have lost the trunk's rule
+top_def=${TOP_DEF:-${top_odb%.odb}.def}
+if sed 's/NONDEFAULTRULE clock_trunk/NONDEFAULTRULE none/' "$top_def" > "$work/top_no_rule.def"; then
+  run trunk_nets trunk_nets -- python3 "$scripts/trunk_nets.py" --def "$work/top_no_rule.def" --spef "$top_spef"
+else
+  echo "NOT FAILED AS EXPECTED: cannot write $work/top_no_rule.def from $top_def"
+  status=1
+fi
+
 # the ECO routing stage's check of the router's report, on a report with two violations
 run eco_route_report eco_route_report -- env ROUTE_REPORT_BAD=1 openroad -no_splash -exit -python \
   "$root/eco/route_report_check.py"

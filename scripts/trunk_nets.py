@@ -135,7 +135,7 @@ def main():
     options = parser.parse_args()
     nets = read_def(options.def_path, options.rule)
     if not nets:
-        print("trunk nets: FAIL no net carries the rule %s" % options.rule)
+        print("FAIL trunk_nets no net carries the rule %s" % options.rule)
         return 1
     extracted = read_spef(options.spef, set(nets))
     status = 0
@@ -146,18 +146,18 @@ def main():
     for name in sorted(nets):
         entry = nets[name]
         if not entry["length"]:
-            print("trunk nets: FAIL %s has no routed wire" % name)
+            print("FAIL trunk_nets %s has no routed wire" % name)
             status = 1
             continue
         if name not in extracted:
-            print("trunk nets: FAIL %s has no entry in %s" % (name, options.spef))
+            print("FAIL trunk_nets %s has no entry in %s" % (name, options.spef))
             status = 1
             continue
         cap, res = extracted[name]
         print("%-26s %s %6d %9.2f %9.1f" % (name, " ".join("%7.1f" % entry["length"].get(layer, 0.0)
                                                             for layer in layers), entry["vias"], cap, res))
     total = sum(sum(entry["length"].values()) for entry in nets.values())
-    print("trunk nets: %s %d nets, %.1f um of wire" % ("PASS" if status == 0 else "FAIL", len(nets), total))
+    print("%s trunk_nets %d nets, %.1f um of wire" % ("PASS" if status == 0 else "FAIL", len(nets), total))
     return status
 
 
