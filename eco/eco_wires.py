@@ -291,15 +291,34 @@ def joined(points, pads):
     return [tuple(span) for span in found]
 
 
+# A net of a non-default rule (the clock trunk) draws each path at its rule's width, but for a path marked TAPER,
+# which takes the layer's default width, or TAPERRULE, which names another rule.
 def replay(block, net, routes, points, via_source, kind="ROUTED"):
     dbtech = block.getTech()
     wire = odb.dbWire.create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
+    net_rule = net.getNonDefaultRule()
     for statement in routes:
-        encoder.newPath(dbtech.findLayer(statement[0]), kind)
-        last = None
+        layer = dbtech.findLayer(statement[0])
+        rule = net_rule
         index = 1
+        if len(statement) > 1 and statement[1] == "TAPER":
+            rule = None
+            index = 2
+        elif len(statement) > 2 and statement[1] == "TAPERRULE":
+            rule = block.findNonDefaultRule(statement[2]) or dbtech.findNonDefaultRule(statement[2])
+            if rule is None:
+                raise Failure("unknown rule %s in the wiring of %s" % (statement[2], net.getName()))
+            index = 3
+        layer_rule = rule.getLayerRule(layer) if rule is not None else None
+        if rule is not None and layer_rule is None:
+            raise Failure("the rule %s of %s has no width on %s" % (rule.getName(), net.getName(), statement[0]))
+        if layer_rule is not None:
+            encoder.newPath(layer, kind, layer_rule)
+        else:
+            encoder.newPath(layer, kind)
+        last = None
         while index < len(statement):
             word = statement[index]
             if word == "(":

@@ -176,3 +176,7 @@ export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 # unchanged clock nets keep their routed wires through the stage's routing
 export ECO_KEEP_CLOCK_WIRES = 1
+# Vt swaps for the last slew misses after the repair rounds (slew_vt_eco.tcl):
+# the specification's slew limit at SS in ps, and the margin in % kept below it
+export ECO_VT_SLEW_LIMIT = 320
+export ECO_VT_SLEW_MARGIN = 5

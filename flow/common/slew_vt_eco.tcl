@@ -1,0 +1,105 @@
+# The last slew misses of a routed layout, mended by Vt swaps that keep every wire. A round of the repair stage ends
+# with a new detailed route, which can leave a few pins over the slew limit (top_r16: one net, an RVT INVx1 over 76
+# um of wire, 327.6 ps at SS against 320). Here the driver of each net with a pin over the limit less the margin, at
+# the slow corner on the layout's own extraction, takes the SLVT cell of the same size and footprint, so that the
+# routing stays as it is and only the GDS is written again. A pin that no swap can serve (a port, a macro, a driver
+# already SLVT) fails the stage, as does a miss left after the swaps.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set limit [expr {$::env(ECO_VT_SLEW_LIMIT) * (1.0 - $::env(ECO_VT_SLEW_MARGIN) / 100.0)}]
+set_max_transition $limit [current_design]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# instance pins over the limit at the slow corner, from the checker's report
+proc slew_misses {} {
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+      lappend pins [list $pin $slew]
+    }
+  }
+  return $pins
+}
+
+set swapped {}
+set kept {}
+for {set round 1} {$round <= 3} {incr round} {
+  set misses [slew_misses]
+  puts "vt eco: round $round, [llength $misses] pins over [format %.1f $limit] ps"
+  if {[llength $misses] == 0} {
+    break
+  }
+  set changed 0
+  foreach miss $misses {
+    lassign $miss name slew
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # ports are judged at the boundary, not here
+      puts "vt eco: $name is a port, left to the boundary's own check"
+      continue
+    }
+    set driver ""
+    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver $candidate
+    }
+    if {$driver eq ""} {
+      error "vt eco: no driver of $name"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavor]} {
+      # within the limit but not its margin, a pin without a faster driver stays
+      if {$slew > $::env(ECO_VT_SLEW_LIMIT)} {
+        error "vt eco: $name at $slew ps stays over the limit, and its driver [$inst getName] ($master) has no\
+          faster flavor"
+      }
+      dict set kept $name $slew
+      continue
+    }
+    set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$faster eq "NULL"} {
+      error "vt eco: no SLVT twin of $master for [$inst getName]"
+    }
+    $inst swapMaster $faster
+    dict set swapped [$inst getName] [list $master ${base}_ASAP7_75t_SL $name]
+    puts "vt eco: [$inst getName] from $master to ${base}_ASAP7_75t_SL for $name"
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+set left_pins {}
+foreach miss [slew_misses] {
+  lassign $miss name slew
+  if {[get_pins -quiet $name] ne "" && ![dict exists $kept $name]} {
+    lappend left_pins $name
+  }
+}
+dict for {name slew} $kept {
+  puts "vt eco: $name at $slew ps is within the limit but not its margin, and its driver has no faster flavor"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {[llength $left_pins]} {
+  error "vt eco: [llength $left_pins] pins still over [format %.1f $limit] ps: [lrange $left_pins 0 9]"
+}
+puts "vt eco: [dict size $swapped] drivers swapped to SLVT"
+# written as the flow's final report writes them
+if {[dict size $swapped]} {
+  orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+  source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+  deleteRoutingObstructions
+  write_def $::env(RESULTS_DIR)/6_final.def
+  write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+}
