@@ -59,7 +59,7 @@ include eco/eco.mk
 # hand-off views and reports of both revisions
 include handoff.mk
 
-.PHONY: test lane top top-eco top-vt-eco views signoff release bumps model cases clean
+.PHONY: test lane top top-eco top-final-eco views signoff release bumps model cases clean
 .PHONY: ci-bench-lane ci-bench-top ci-four-state ci-lane-place ci-early ci-floorplan lane-views scan-shift four-state layout-checks
 
 # continuous integration
@@ -118,9 +118,9 @@ top: lane
 	$(top_flow)
 	$(top_repair_rounds)
 
-# the Vt swaps alone, on the current final layout
-top-vt-eco:
-	$(top_vt_eco)
+# the final ECO stage alone, on the current final layout
+top-final-eco:
+	$(top_final_eco)
 
 # Repair on the routed top with the layout's own extraction (flow/common/route_eco.tcl), then a new global route and
 # the flow's own detailed routing and final steps on the repaired netlist, as FLOW_VARIANT eco. Its final files then
@@ -141,27 +141,28 @@ $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco $(TOP_ECO_STEPS) && \
 for suffix in $(TOP_FINAL_FILES); do cp $(TOP_ECO_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/ || exit 1; done
 endef
 
-# The last slew misses after the rounds are mended by Vt swaps on the routed layout (flow/common/slew_vt_eco.tcl),
-# which keep every wire, and the GDS is written again; with no miss the layout stays as it is.
-define top_vt_eco
+# The final ECO stage on the repaired layout: the trunk's M6 and M7 wires at the default width
+# (flow/bzd_top/trunk_taper.py, since the router spaces other nets from its wide wires as from narrow ones), the
+# layout extracted again, the last slew misses mended by Vt swaps that keep every wire (flow/common/slew_vt_eco.tcl),
+# and the GDS written again.
+define top_final_eco
 mkdir -p $(TOP_ECO_RESULTS) && \
 for suffix in odb sdc spef def v; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/6_final.$$suffix || exit 1; done && \
+TAPER_ODB=$(TOP_ECO_RESULTS)/6_final.odb TAPER_DEF=$(TOP_ECO_RESULTS)/6_final.def TAPER_OUT=$(TOP_ECO_RESULTS)/6_final.odb \
+  openroad -python -exit -no_splash flow/bzd_top/trunk_taper.py > $(TOP_WORK)/trunk_taper.log 2>&1; status=$$?; \
+cat $(TOP_WORK)/trunk_taper.log; [ $$status -eq 0 ] && grep -q "^trunk taper: [0-9]* nets" $(TOP_WORK)/trunk_taper.log && \
 $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/slew_vt_eco.tcl \
-  RUN_LOG_NAME_STEM=6_9_vt_eco > $(TOP_WORK)/vt_eco.log 2>&1; status=$$?; cat $(TOP_WORK)/vt_eco.log; \
-[ $$status -eq 0 ] || exit 1; \
-if grep -q "drivers swapped to SLVT" $(TOP_WORK)/vt_eco.log && ! grep -q "^vt eco: 0 drivers swapped" $(TOP_WORK)/vt_eco.log; then \
-  $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco do-gds && \
-  for suffix in odb gds v def; do cp $(TOP_ECO_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/ || exit 1; done; \
-else \
-  grep -q "^vt eco: 0 drivers swapped" $(TOP_WORK)/vt_eco.log || exit 1; \
-fi
+  RUN_LOG_NAME_STEM=6_9_final_eco ECO_VT_EXTRACT=1 > $(TOP_WORK)/final_eco.log 2>&1; status=$$?; \
+cat $(TOP_WORK)/final_eco.log; [ $$status -eq 0 ] && grep -q "^vt eco: [0-9]* drivers swapped" $(TOP_WORK)/final_eco.log && \
+$(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco do-gds && \
+for suffix in odb gds v def spef; do cp $(TOP_ECO_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/ || exit 1; done
 endef
 
 define top_repair_rounds
 for round in $$(seq $(TOP_REPAIR_ROUNDS)); do \
   ( $(top_repair) ) || exit 1; \
 done && \
-( $(top_vt_eco) )
+( $(top_final_eco) )
 endef
 
 top-eco:

@@ -293,7 +293,7 @@ def joined(points, pads):
 
 # A net of a non-default rule (the clock trunk) draws each path at its rule's width, but for a path marked TAPER,
 # which takes the layer's default width, or TAPERRULE, which names another rule.
-def replay(block, net, routes, points, via_source, kind="ROUTED"):
+def replay(block, net, routes, points, via_source, kind="ROUTED", allow_via12=False):
     dbtech = block.getTech()
     wire = odb.dbWire.create(net)
     encoder = odb.dbWireEncoder()
@@ -336,7 +336,7 @@ def replay(block, net, routes, points, via_source, kind="ROUTED"):
                 close = statement.index(")", index)
                 encoder.addRect(*[int(value) for value in statement[index + 2:close]])
                 index = close + 1
-            elif word == "VIA12" and kind == "ROUTED":
+            elif word == "VIA12" and kind == "ROUTED" and not allow_via12:
                 raise Failure("the router put a VIA12 on %s at %s" % (net.getName(), last))
             elif dbtech.findVia(word) is not None:
                 encoder.addTechVia(dbtech.findVia(word))

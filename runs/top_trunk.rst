@@ -128,10 +128,11 @@ The spare flop, clock, scan and tie checks passed as well. Scan shift and the fo
 With the signal wiring in place the lane pins come 28 ps later than with the trunk routed alone, inside the bound of
 1.5 times the capacitance, and 70.5 ps earlier than on ``top_r13_repair3``, so both clock targets are met on this run.
 It is not yet signed off. The 28 slew pins at SS are the kind that the repair stage mends. The 17 clock pins over the
-clock slew limit at TT are the lockup latches between lane chains, which the tree builder hung on an upper-level net of
-a register tree (``clknet_4_5_0_clock_flop_1_net``, a ``BUFx24`` with nine loads); with the clock layer range at M6 such
-nets are routed on M6 and M7 with via stacks at each latch. They need a leaf of their own, or the repair stage's leaf
-moves, before the run can pass ``clocks``.
+clock slew limit at TT are the lockup latches between lane chains, which the tree builder hung on nets of a register
+tree whose drivers stood far from them: ``clknet_4_5_0_clock_flop_1_net``, a level-4 ``BUFx24`` driving the eight
+latches beside lane 4's scan input and a dummy load, 47 to 78 um away, and leaves whose row-end latches stood up to 90
+um from the driver. Read again on the routed database, these nets run on M2 and M3, not on M6 and M7 as first written
+here. The latches need a leaf of their own before the run can pass ``clocks`` (``top_r16`` below).
 
 .. image:: top_r15_routed.png
    :width: 500

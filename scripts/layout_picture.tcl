@@ -1,6 +1,6 @@
 # A picture of a placed or routed database, drawn by class of cell, for the records in runs/:
 #   LAYOUT_ODB=<database> LAYOUT_MVG=<drawing> openroad -exit -no_init scripts/layout_picture.tcl
-#   convert -size 1000x500 xc:white -draw @<drawing> <picture.png>
+#   convert mvg:<drawing> <picture.png>
 # Hardened blocks blue, flops orange, spare cells red, other logic green, taps, fill and decap grey.
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
