@@ -151,8 +151,10 @@ for suffix in odb sdc spef def v; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_EC
 TAPER_ODB=$(TOP_ECO_RESULTS)/6_final.odb TAPER_DEF=$(TOP_ECO_RESULTS)/6_final.def TAPER_OUT=$(TOP_ECO_RESULTS)/6_final.odb \
   openroad -python -exit -no_splash flow/bzd_top/trunk_taper.py > $(TOP_WORK)/trunk_taper.log 2>&1; status=$$?; \
 cat $(TOP_WORK)/trunk_taper.log; [ $$status -eq 0 ] && grep -q "^trunk taper: [0-9]* nets" $(TOP_WORK)/trunk_taper.log && \
+$(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract_final.tcl \
+  RUN_LOG_NAME_STEM=6_9_extract && \
 $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/slew_vt_eco.tcl \
-  RUN_LOG_NAME_STEM=6_9_final_eco ECO_VT_EXTRACT=1 > $(TOP_WORK)/final_eco.log 2>&1; status=$$?; \
+  RUN_LOG_NAME_STEM=6_9_final_eco ECO_VT_WRITE=1 > $(TOP_WORK)/final_eco.log 2>&1; status=$$?; \
 cat $(TOP_WORK)/final_eco.log; [ $$status -eq 0 ] && grep -q "^vt eco: [0-9]* drivers swapped" $(TOP_WORK)/final_eco.log && \
 $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco do-gds && \
 for suffix in odb gds v def spef; do cp $(TOP_ECO_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/ || exit 1; done

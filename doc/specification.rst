@@ -469,7 +469,10 @@ counts as one, so each lane clock pin has a buffer of its own just inside the sp
 pin, and the clock layer range starts at M6. The 0.16 um width is the narrowest above the minimum that the width table
 and the deck's width rule both allow. Sign-off's extraction gives that wire the resistance and capacitance of a
 minimum-width one (12.2 ohm and about 0.08 fF per um on M7), so the width buys nothing there, and only the layer and
-the spacing count. Repeaters are spaced from the wire's resistance and capacitance: the delay of a repeated line is
+the spacing count. The detailed router spaces other nets from the wide wires as from minimum-width ones, where the
+LEF's spacing table asks 0.072 um beside any wire wider than 0.032 um (76 markers in sign-off's routing check on run
+``top_r16``), so the top's final ECO stage draws the trunk's M6 and M7 wires at the default width on the same centre
+lines once the layout is routed, and extracts it again. Repeaters are spaced from the wire's resistance and capacitance: the delay of a repeated line is
 least where the wire delay of one stage, 0.38 rcL\ :sup:`2`, equals the buffer's own delay with its input load. With
 the rule's lower coupling a stage of 150 to 250 um costs about 0.25 ps per um against 0.33 at the minimum spacing, so
 the spacing of 165 um stands. Five times the minimum width, tried on run ``top_r10`` without a layer range, was drawn
@@ -499,7 +502,10 @@ estimates left them 122 ps apart after routing where they stood within 13 ps whe
 clock net again on ``top_r10`` moved the groups it had just balanced, and setup then missed by 47.7 ps where the
 repair had met it. Before balancing, it moves any register farther than 40 um from its leaf driver to the nearest
 leaf of the same root: the tree builder put some row-end lockup latches on leaves whose driver stood up to 98 um
-away, with 82.8 ps of clock slew at TT against 60 ps. A lockup latch may also take a lane tap of the trunk, since the
+away, with 82.8 ps of clock slew at TT against 60 ps. Already when the tree is built, a lockup latch farther than
+20 um from its clock driver gets a leaf ``BUFx4`` of its own, shared by the latches of its cluster (at most 40 um of
+half perimeter): on run ``top_r15`` 17 latches on far leaves of the tree had up to 82.4 ps of clock slew at TT, and
+on run ``top_r16`` 27 of the 49 latches took ten such leaves. A lockup latch may also take a lane tap of the trunk, since the
 latches beside a lane's scan input can lie 70 um from any register leaf. Clocked at the lane pin's arrival, about
 220 ps before the registers, such a latch is transparent while the clock is low, holds its data over the high phase
 and passes it on before the next rising edge, which the shift mode's timing checks. The stage runs three times, since

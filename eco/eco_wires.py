@@ -31,6 +31,14 @@ class Failure(Exception):
     pass
 
 
+# A kept VIA12 whose pad breaks a rule against the wiring of held nets: those nets are routed again as well.
+class PadBlocked(Exception):
+    def __init__(self, nets, where):
+        super().__init__("pads blocked at %s by %s" % (where, ", ".join(sorted(nets))))
+        self.nets = nets
+        self.where = where
+
+
 # Detailed routing in this session. An error of the router, whose text the router writes to its log and not to the
 # caught value, fails the stage with that text, and so does any violation left in its report: a Tcl command evaluated
 # from Python does not stop the script when it fails.
@@ -216,7 +224,20 @@ def plan_pads(block, touched, landings, stubs, patches, a0_vias):
             log("pad of %s at (%d, %d) breaks the %s rule against the pad of %s at %s" % (name, x, y, rule, owner,
                                                                                      other))
     if failed:
-        raise Failure("no legal M2 pad for %s" % ", ".join("%s at (%d, %d)" % item for item in sorted(set(failed))))
+        # the signal nets whose M2 stands within reach of a failed pad along its track, if any may be routed again
+        blockers = set()
+        for name, x, y in set(failed):
+            area = (x - FOLLOW - 60, y - 60, x + FOLLOW + 60, y + 60)
+            for owner, other, cell in m2_near(held, area):
+                net = block.findNet(owner) if not cell else None
+                if owner != name and net is not None and not net.isSpecial() and net.getWire() is not None \
+                        and net.getSigType() not in ("CLOCK", "POWER", "GROUND") and other[1] < y + 40 \
+                        and other[3] > y - 40:
+                    blockers.add(owner)
+        where = ", ".join("%s at (%d, %d)" % item for item in sorted(set(failed)))
+        if blockers:
+            raise PadBlocked(blockers, where)
+        raise Failure("no legal M2 pad for %s" % where)
     log("%d pads, %d of them longer than the minimum area asks" % (
         len(spans), sum(1 for span in spans.values() if span[1] - span[0] > SHORTEST)))
     return spans
@@ -516,10 +537,19 @@ def route(design):
     all_routes = read_routes(patched_def, None)
     patches = read_patches(all_routes, block)
     log("%d patch rectangles on %d nets" % (sum(len(value) for value in patches.values()), len(patches)))
-    landings, orphans, region, a0_vias = plan_landings(block, touched, patches)
+    # A pad that no rule allows against a held net's M2 takes that net into the routing, a few times at most.
+    for attempt in range(4):
+        landings, orphans, region, a0_vias = plan_landings(block, touched, patches)
+        try:
+            pads = plan_pads(block, touched, landings, orphans, patches, a0_vias)
+            break
+        except PadBlocked as blocked:
+            if attempt == 3:
+                raise Failure("no legal M2 pad for %s after %d nets were added" % (blocked.where, attempt))
+            log("no legal M2 pad for %s: %s routed again as well" % (blocked.where, ", ".join(sorted(blocked.nets))))
+            touched |= blocked.nets
     for (name, pin), points in sorted(landings.items()):
         log("%s %s lands on %s" % (name, pin, " ".join(str(point) for point in points)))
-    pads = plan_pads(block, touched, landings, orphans, patches, a0_vias)
     state = {"touched": sorted(touched), "landed": {name: landed(landings, name) for name in touched},
              "orphans": [[x, y, owner, end] for (x, y), (owner, end) in sorted(orphans.items())],
              "pads": [[x, y, low, high] for (x, y), (low, high) in sorted(pads.items())]}

@@ -1,5 +1,6 @@
-# The last slew misses of a routed layout, mended by Vt swaps that keep every wire. With ECO_VT_EXTRACT = 1 the
-# layout is extracted first, for a stage that changed its wires ahead of this script. A round of the repair stage ends
+# The last slew misses of a routed layout, mended by Vt swaps that keep every wire. With ECO_VT_WRITE = 1 the layout
+# is written whether or not a swap was made, for a stage that changed its wires ahead of this script (whose
+# extraction extract_final.tcl writes in a session of its own). A round of the repair stage ends
 # with a new detailed route, which can leave a few pins over the slew limit (top_r16: one net, an RVT INVx1 over 76
 # um of wire, 327.6 ps at SS against 320). Here the driver of each net with a pin over the limit less the margin, at
 # the slow corner on the layout's own extraction, takes the SLVT cell of the same size and footprint, so that the
@@ -9,13 +10,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-# extracted again when an earlier step of the stage changed wires, as the flow's final report extracts
-if {[env_var_exists_and_non_empty ECO_VT_EXTRACT] && $::env(ECO_VT_EXTRACT)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_final.spef
-  file delete $::env(DESIGN_NAME).totCap
-}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -104,9 +98,7 @@ if {[llength $left_pins]} {
 }
 puts "vt eco: [dict size $swapped] drivers swapped to SLVT"
 # written as the flow's final report writes them, after any change of the stage
-if {[dict size $swapped] || ([env_var_exists_and_non_empty ECO_VT_EXTRACT] && $::env(ECO_VT_EXTRACT))} {
-  # the extraction stays in the SPEF, not in the database, as after the flow's final report
-  $block destroyParasitics [$block getNets]
+if {[dict size $swapped] || ([env_var_exists_and_non_empty ECO_VT_WRITE] && $::env(ECO_VT_WRITE))} {
   orfs_write_db $::env(RESULTS_DIR)/6_final.odb
   source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
   deleteRoutingObstructions
