@@ -147,10 +147,11 @@ Rebuilt by make top (run ``top_r16``)
 Run ``top_r16`` is ``make -o lane top`` at commit f4eae63 (the lane's layout ``lane_r7p`` kept as built) in a new
 build folder: the flow from synthesis at eight threads, then one round of the repair stage at eight threads, 1 h 54
 min in all on a machine that ran little else. Its placement equals ``top_r14``'s (the plan inputs and the placed
-estimates of A1 came out the same on both). Then the two stages that commits 4d95c4e and 4303adb added to ``make
-top`` ran on its final layout: ``make top-vt-eco`` (Vt swaps), and ``make top-final-eco`` (the trunk's taper and the
-Vt swaps again). A clean ``make top`` runs the last of these alone after the round; this run had the swaps before the
-taper as well, so its database is not yet shown to be what a clean run builds.
+estimates of A1 came out the same on both). The final ECO stage that commits 4d95c4e to 5d883e9 added to ``make top``
+then ran on the round's output (its final report written again from the round's ``6_1_fill.odb``, at commit
+5d883e9): the trunk's taper, the extraction in a session of its own, and the Vt swaps, as a clean ``make top`` now
+runs them. The database is therefore the one that ``make top`` builds at commit 5d883e9, by these steps in two
+sessions; a clean run of ``make signoff`` has not yet shown it.
 
 Lockup leaves. After the tree, ``clock_lockups.tcl`` gave 27 of the 49 lockup latches ten leaf buffers of their own
 (the eight latches beside lane 4's scan input on one ``BUFx4`` at (283.8, 169.7) um, and so on). On the routed
@@ -177,20 +178,24 @@ Global routing of the repair round, by layer::
     M6      2103554    185409     8.81%   0
     M7      3497027      1086     0.03%   0
 
-A partial sign-off run on the layout after the round (stopped after ``routing``, so not recorded) found one net over
+Three partial sign-off runs on earlier forms of the final layout were stopped once a check had failed, and none is
+recorded. The first, on the layout after the round, found one net over
 the slew limit at SS, ``spine_record[66]``, an RVT ``INVx1`` over 76 um of wire (327.6 ps at ``place9259/A``
 against 320 ps). The round's repair had judged it on the wires before the round's own detailed routing. The Vt stage
 gave its driver and one other the SLVT cell of the same footprint (``INVx1_ASAP7_75t_R`` and ``BUFx2_ASAP7_75t_L``),
 and left two pins at 318.1 and 306.7 ps, within the limit but not its 5% margin, whose drivers are SLVT already.
 
-The trunk's wide wires. The next partial run (stopped after ``routing`` for the same reason) failed ``routing`` on
+The trunk's wide wires. The second, after the swaps, failed ``routing`` on
 76 ``Metal Spacing`` markers on M6, each between a trunk net and a neighbour: the router had put signal wires on the
 track next to the trunk's 0.16 um wires, 0.032 um from their edges, where the LEF's spacing table asks 0.072 um
 beside any wire wider than 0.032 um, and the router's own report and its check on the database both showed none.
 The extraction reads these layers at the minimum width's resistance whatever the width (12 ohm per um), so the wide
 wire gained nothing there. ``flow/bzd_top/trunk_taper.py`` now draws every M6 and M7 path of the trunk nets at the
 default width on the same centre lines, with the vias and all other wiring kept, and the stage extracts the layout
-again; no trunk shape on M6 or M7 is wider than 0.032 um afterwards. The router had kept the tracks under the wide
+again; no trunk shape on M6 or M7 is wider than 0.032 um afterwards. The third, on a form of the stage that
+extracted in the session that then wrote the layout, failed ``lvs`` on 12 short M2 wires of the database missing from
+the GDS: the extractor had ordered the database's wires, and the DEF written from them lost those wires on the way to
+the GDS. The extraction now has a session of its own. The router had kept the tracks under the wide
 wire free, so the nearest neighbours now stand 0.096 um clear. The rule stays on the nets, whose spacing global
 routing reserves.
 
