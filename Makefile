@@ -360,10 +360,12 @@ $(STAMPS)/a1-top: $(STAMPS)/top-repair $(STAMPS)/a1-top-synth
 $(STAMPS)/top-a1-signoff: $(STAMPS)/a1-top $(STAMPS)/lane-a1-signoff
 	$(call stage,top-a1-signoff,$(SIGNOFF) -j $(SIGNOFF_JOBS_TOP_A1) signoff/bzd_top_a1.toml -D a1=$(A1_DIR))
 
-$(STAMPS)/a1-xor: $(STAMPS)/a1-lane $(STAMPS)/a1-top
+# The XOR (about 10 GB) and the layout checks wait for the top's sign-off: beside both sign-off runs, the XOR and the
+# simulations, a sign-off run was killed for memory on this machine.
+$(STAMPS)/a1-xor: $(STAMPS)/a1-lane $(STAMPS)/a1-top $(STAMPS)/top-signoff
 	$(call stage,a1-xor,$(a1_xor))
 
-$(STAMPS)/layout-checks: $(STAMPS)/top-repair $(STAMPS)/lane-signoff $(STAMPS)/top-signoff
+$(STAMPS)/layout-checks: $(STAMPS)/top-repair $(STAMPS)/lane-signoff $(STAMPS)/top-signoff $(STAMPS)/a1-xor
 	$(call stage,layout-checks,$(layout_checks))
 
 signoff: $(addprefix $(STAMPS)/,$(SIGNOFF_STAGES))

@@ -47,6 +47,8 @@ top_r13_repair3            bb5eb6e       GDS             +8.5 ps      0         
 a1_top_r13                 bb5eb6e+A1    GDS             -697.1 ps    -270.3 ns  +8.5 ps     -         8           6,058 um2
 top_r14                    6565a47       GDS             +6.1 ps      0          -0.55 ps    0         0           -
 top_r15                    6565a47       GDS             +17.3 ps     0          +4.3 ps     0         0           -
+top_r16                    6565a47       GDS             +24.4 ps     0          +7.9 ps     0         0           5,978 um2
+a1_top_r16                 6565a47+A1    GDS             +6.7 ps      0          +7.9 ps     -         0           5,978 um2
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -77,6 +79,10 @@ trunk of ``top_r13``, and ``top_r15`` the same placement with the fourth trunk (
 by the flow's own steps at eight threads from a copy of the scripts, not by ``make top``, and their figures are the
 flow's after global routing, for ``top_r14`` the flow's final report (one hold miss, on a spare flop's path), and for
 ``top_r15`` sign-off's ``slack`` check, which passed (``runs/top_trunk.rst``).
+``top_r16`` is the top of the same RTL built by ``make top`` (the flow at eight threads, one round of the repair stage,
+and the final ECO stage of commit 5d883e9: the trunk's taper, extraction and Vt swaps), and ``a1_top_r16`` revision
+A1 made on it by ``make a1-top``; both carry the figures of their whole recorded sign-off runs (``runs/top_trunk.rst``,
+``runs/a1_eco.rst``).
 
 Each run of the first full pass that decided something has a record beside this table: ``lane_first_layout`` (the outline is too small for
 52%), ``lane_new_outline`` (the resized lane), ``top_first_placement`` (the egress reset gate), ``first_synthesis``

@@ -41,19 +41,19 @@ bzd_top,setup_slack_ns,0.024368
 bzd_top,synth_cells,29964
 bzd_top,timed_endpoints,33761
 bzd_top,wire_length_um,610026
-bzd_top_a1,bench_egress_bytes_per_kcycle,2532
+bzd_top_a1,bench_egress_bytes_per_kcycle,2533
 bzd_top_a1,bench_lanes,6
-bzd_top_a1,cell_area_um2,6058.08
+bzd_top_a1,cell_area_um2,5977.89
 bzd_top_a1,core_area_um2,188220
 bzd_top_a1,die_area_um2,190214
-bzd_top_a1,egress_bytes_per_kcycle_per_lane,422
+bzd_top_a1,egress_bytes_per_kcycle_per_lane,422.167
 bzd_top_a1,excepted_endpoints,296
 bzd_top_a1,exceptions,15
-bzd_top_a1,hold_slack_ns,0.008512
+bzd_top_a1,hold_slack_ns,0.007881
 bzd_top_a1,max_delays_ns,1.176
 bzd_top_a1,period_ns,1.176
-bzd_top_a1,power_mw,385.618
-bzd_top_a1,setup_slack_ns,-0.697121
-bzd_top_a1,synth_cells,29655
-bzd_top_a1,timed_endpoints,33279
-bzd_top_a1,wire_length_um,623361
+bzd_top_a1,power_mw,385.538
+bzd_top_a1,setup_slack_ns,0.006662
+bzd_top_a1,synth_cells,30470
+bzd_top_a1,timed_endpoints,33773
+bzd_top_a1,wire_length_um,610686

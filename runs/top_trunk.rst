@@ -199,8 +199,81 @@ the GDS. The extraction now has a session of its own. The router had kept the tr
 wire free, so the nearest neighbours now stand 0.096 um clear. The rule stays on the nets, whose spacing global
 routing reserves.
 
+Sign-off of ``top_r16``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of ``signoff/bzd_top.toml`` with ``--record`` on the final database (``-j 7``, 51 minutes beside the
+A1 stage and the scan shift) gave ``SIGNOFF PASS bzd_top: 29 passed``, and its figures are in ``runs/signoff.csv``.
+Excerpts::
+
+    slack        setup/func/SS +24.4 ps, u_merge_end/u_stage.spare_valid$_SDFFE_PP0P_/QN to
+                 u_merge_end/u_stage.out_beat[34]$_DFF_P_/D
+                 setup/func/FF +183.8 ps, g_lane[5].u_lane/scan_out[7] to g_row_end[1].u_lockup.q[7]$_DLATCH_N_/D
+                 hold/func/FF +7.9 ps, u_scanner/u_ingress.entries[1][1]$_DFFE_PP_/QN to
+                 u_scanner/u_ingress.entries[1][3]$_DFFE_PP_/SI
+                 setup/shift/SS +568.7 ps
+    electrical   slew/func/SS 0 pins over; worst place8320/A 318.1 ps (at most 320)
+    clocks       slew/func/TT 42.0 ps (at most 60) at spare_g07_flop1/CLK, 0 of 7936 pins over
+    ir           VDD 1.81 %, VSS 1.68 % (at most 2.5)
+    routing      6 of 6 passed
+    drc          3 of 3 passed, the deck on 385 of the die's 1,922 windows
+
+The project's checks (``make layout-checks``) on the same database and sign-off's netlist and extraction, with the
+lane's::
+
+    PASS clock_insertion top SS 537.1 ps (limit 595 ps)
+    PASS clock_skew top SS 59.4 ps (limit 100 ps)
+    PASS lane_pin_insertion top SS 281.6 ps (limit 316 ps)
+    PASS lane_pin_skew top SS 5.3 ps over 6 lanes (limit 25 ps)
+    PASS clock_insertion top FF 386.4 ps (limit 595 ps)
+    PASS clock_skew top FF 56.3 ps (limit 100 ps)
+    PASS lane_pin_skew top FF 5.2 ps over 6 lanes (limit 25 ps)
+    PASS setup_slack top func SS 24.4 ps, 0 violating endpoints
+    PASS hold_slack top func FF 5.3 ps, 0 violating endpoints
+    PASS setup_slack top shift SS 568.7 ps, 0 violating endpoints
+    PASS hold_slack top shift FF 5.3 ps, 0 violating endpoints
+    PASS slvt_share bzd_top 20.1% (limit 25%)
+    PASS channel_width bzd_top 12.000 um widest, 11.976 um narrowest, 4 channels (limit 12 um)
+    PASS spare_share bzd_top 3.46% (limit 3% to 4%)
+    PASS spare_reach bzd_top 24.5 um at (430.0, 170.2), 0 of 132816 row points beyond (limit 30 um)
+    check_negative: every check failed on its bad input
+
+The flat hold figure (5.3 ps at FF) is the lane's own path inside the flat netlist; sign-off times the lane by its
+view and gives +7.9 ps at the top. The scan shift (``tests/scan_shift``, 16 chains, 54,171 flops, 31 minutes) and
+the four-state run of the top's netlist (27 minutes) passed on the netlist with the two Vt swaps, whose cells and
+nets are those of the final database.
+
+The trunk's nets from the routed DEF and sign-off's SS extraction (``scripts/trunk_nets.py``; wire in um, the
+resistance the sum of the net's resistors), beside the estimate of the trunk routed alone above::
+
+    net                          M2    M3    M4    M5     M6     M7  vias  C (fF)  R sum (ohm)
+    clock_top_0_net             0.1   1.3   4.3   2.4  132.8   13.3    56   19.23       2668.3
+    clock_top_1_net             0.4   1.8   1.6   0.5   43.5    1.6    19    7.17        938.1
+    clock_top_2_net             0.6   0.8   2.0   1.0   53.6   13.1    51   10.26       1639.8
+    clock_trunk_east_net        0.0   0.1   0.1   0.3   98.8   31.3    26   17.53       1939.1
+    clock_trunk_fold_net        0.0   0.3   3.3   0.4   96.9   31.4    28   17.09       2012.0
+    clock_trunk_port_net        0.0   0.0   0.3   0.0    3.6  152.3    14   17.06       2141.1
+    clock_trunk_riser_1_net     0.0   0.3   0.0   0.0  149.1    3.4    14   19.91       2012.8
+    clock_trunk_spine_1_net     0.0   0.3   0.0   0.1  149.6    4.6    14   20.61       2034.7
+    clock_trunk_split_net       0.0   0.4   0.0   0.1  198.9   11.8    24   27.80       2852.2
+    clock_trunk_west_net        0.0   0.2   1.4   0.4   98.5   31.4    28   15.85       1996.0
+    PASS trunk_nets 10 nets, 1344.5 um of wire
+
+The routed resistances lie within 10% of the trunk routed alone (2,121 ohm for ``riser_1``, 2,804 for ``split``), and
+the capacitances with the signal neighbours in place are up to 46% above that run's (the port net, on M7 away from the
+spine, the same).
+
+.. image:: top_r16_routed.png
+   :width: 500
+   :alt: the routed top_r16, six lanes in blue, flops in orange, logic in green, spare cells in red
+
+The picture is drawn by ``scripts/layout_picture.tcl`` from ``top_r16``'s final database before the taper, which
+moved no cell.
+
 Not run
 -------
 
 On ``top_r15`` the repair round, DRC, LVS and the whole sign-off run were not run, and the run was made by the flow's own
-steps from a copy of the scripts, not by ``make top``.
+steps from a copy of the scripts, not by ``make top``. On ``top_r16`` a rebuild by one ``make signoff`` from a clean
+checkout, which would show the database reproduced, was not run; nor was the trunk drawn at the default width through
+the router (only the taper on the routed layout).
