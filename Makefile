@@ -52,6 +52,8 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bzd_top/config.mk WORK_HOME=$(TO
 
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF = signoff run
+# make signoff is a whole run of each configuration, so its sign-off runs write their figures to runs/signoff.csv
+SIGNOFF_RECORD = --record
 
 # revision A1, as patches on a copy of the A0 sources
 include eco/eco.mk
@@ -308,7 +310,7 @@ $(STAMPS)/lane-floorplan: $(STAMPS)/lane-flow
 	  RUN_LOG_NAME_STEM=floorplan_check CHECK_ODB=$(LANE_FINAL))
 
 $(STAMPS)/lane-signoff: $(STAMPS)/lane-flow
-	$(call stage,lane-signoff,$(SIGNOFF) -j $(SIGNOFF_JOBS_LANE) signoff/bzd_lane.toml)
+	$(call stage,lane-signoff,$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_LANE) signoff/bzd_lane.toml)
 
 $(STAMPS)/ci-four-state: $(STAMPS)/start
 	$(call stage,ci-four-state,$(four_state_rtl))
@@ -323,7 +325,7 @@ $(STAMPS)/a1-lane: $(STAMPS)/lane-flow $(STAMPS)/a1-sources
 # The two lane sign-off runs take turns, since together beside the top's flow and the lane's A1 they would need
 # 19 threads and up to about 48 GB.
 $(STAMPS)/lane-a1-signoff: $(STAMPS)/a1-lane $(STAMPS)/lane-signoff
-	$(call stage,lane-a1-signoff,$(SIGNOFF) -j $(SIGNOFF_JOBS_LANE) signoff/bzd_lane_a1.toml -D a1=$(A1_DIR))
+	$(call stage,lane-a1-signoff,$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_LANE) signoff/bzd_lane_a1.toml -D a1=$(A1_DIR))
 
 # The top's flow starts after the floorplan check too, so that its eight threads join at most seven others.
 $(STAMPS)/top-flow: $(STAMPS)/lane-views $(STAMPS)/lane-floorplan
@@ -338,7 +340,7 @@ $(STAMPS)/top-views: $(STAMPS)/top-repair $(STAMPS)/top-signoff
 # The top's sign-off looks for the lane's own run by the lane's GDS (levels, and DRC inside the lane), so it waits
 # for the lane's run of the same revision.
 $(STAMPS)/top-signoff: $(STAMPS)/top-repair $(STAMPS)/lane-signoff
-	$(call stage,top-signoff,$(SIGNOFF) -j $(SIGNOFF_JOBS_TOP) signoff/bzd_top.toml)
+	$(call stage,top-signoff,$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_TOP) signoff/bzd_top.toml)
 
 $(STAMPS)/scan-shift: $(STAMPS)/top-repair $(STAMPS)/top-signoff
 	$(call stage,scan-shift,$(scan_shift))
@@ -358,7 +360,7 @@ $(STAMPS)/a1-top: $(STAMPS)/top-repair $(STAMPS)/a1-top-synth
 
 # The last stage of the longest chain runs with the top's sign-off finished or nearly so, and takes more jobs.
 $(STAMPS)/top-a1-signoff: $(STAMPS)/a1-top $(STAMPS)/lane-a1-signoff
-	$(call stage,top-a1-signoff,$(SIGNOFF) -j $(SIGNOFF_JOBS_TOP_A1) signoff/bzd_top_a1.toml -D a1=$(A1_DIR))
+	$(call stage,top-a1-signoff,$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_TOP_A1) signoff/bzd_top_a1.toml -D a1=$(A1_DIR))
 
 # The XOR (about 10 GB) and the layout checks wait for the top's sign-off: beside both sign-off runs, the XOR and the
 # simulations, a sign-off run was killed for memory on this machine.
