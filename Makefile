@@ -28,9 +28,9 @@ RAM_LIBS := $(foreach ram,$(RAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).l
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Threads of each stage, fixed so that make -j builds what a serial make builds. make signoff runs about 15 at
-# once: the top's flow beside a lane sign-off run and the lane's A1; the top's sign-off beside the top's A1; then the
-# A1 top's sign-off beside the top's views and the simulations (one thread each). Sign-off jobs change only how
-# fast a run ends, not what it finds.
+# once: the top's flow beside a lane sign-off run and the lane's A1; the top's A1 beside its views, the simulations
+# and the XOR; then the top's two sign-off runs in turn beside the layout checks. Sign-off jobs change only how fast
+# a run ends, not what it finds.
 LANE_THREADS = 4
 TOP_THREADS = 8
 VIEW_THREADS = 3
@@ -334,37 +334,37 @@ $(STAMPS)/top-flow: $(STAMPS)/lane-views $(STAMPS)/lane-floorplan
 $(STAMPS)/top-repair: $(STAMPS)/top-flow
 	$(call stage,top-repair,$(top_repair_rounds))
 
-$(STAMPS)/top-views: $(STAMPS)/top-repair $(STAMPS)/top-signoff
+# Memory sets the order at the top. A sign-off run of the top holds about 34 GB in its first minutes (the command
+# itself about 9 GB, two Yosys sessions of about 8 GB each and a timing session) and 11 to 14 GB after them; the A1
+# routing session of the top peaks at 12.9 GB. In make signoff at commit 01004a7 the A1 routing session, started
+# beside the top's sign-off run, was killed for memory. So A1 of the top is made first, the two sign-off runs of
+# the top take turns, and the views, the simulations and the XOR (each under 1 GB) run beside them.
+$(STAMPS)/top-views: $(STAMPS)/top-repair
 	$(call stage,top-views,$(top_views))
 
-# The top's sign-off looks for the lane's own run by the lane's GDS (levels, and DRC inside the lane), so it waits
-# for the lane's run of the same revision.
-$(STAMPS)/top-signoff: $(STAMPS)/top-repair $(STAMPS)/lane-signoff
-	$(call stage,top-signoff,$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_TOP) signoff/bzd_top.toml)
-
-$(STAMPS)/scan-shift: $(STAMPS)/top-repair $(STAMPS)/top-signoff
+$(STAMPS)/scan-shift: $(STAMPS)/top-repair
 	$(call stage,scan-shift,$(scan_shift))
 
-$(STAMPS)/four-state: $(STAMPS)/top-repair $(STAMPS)/ci-four-state $(STAMPS)/top-signoff
+$(STAMPS)/four-state: $(STAMPS)/top-repair $(STAMPS)/ci-four-state
 	$(call stage,four-state,$(four_state_netlist))
 
-# A1 of the top is synthesized as soon as the lane's A1 views are written, and made on A0 once A0 is repaired. Its
-# routing session (up to 14.4 GB, once killed beside a sign-off run) runs beside the top's sign-off (up to 10 GB at
-# -j 6), about 25 GB in all; the top's views and the simulations wait for that sign-off. Waiting for the sign-off
-# would add about 76 minutes to the longest chain.
+# A1 of the top is synthesized as soon as the lane's A1 views are written, and made on A0 once A0 is repaired.
 $(STAMPS)/a1-top-synth: $(STAMPS)/a1-lane
 	$(call stage,a1-top-synth,$(a1_top_synth))
 
 $(STAMPS)/a1-top: $(STAMPS)/top-repair $(STAMPS)/a1-top-synth
 	$(call stage,a1-top,$(a1_top_layout))
 
-# The last stage of the longest chain runs with the top's sign-off finished or nearly so, and takes more jobs.
-$(STAMPS)/top-a1-signoff: $(STAMPS)/a1-top $(STAMPS)/lane-a1-signoff
+# The top's sign-off looks for the lane's own run by the lane's GDS (levels, and DRC inside the lane), so it waits
+# for the lane's run of the same revision.
+$(STAMPS)/top-signoff: $(STAMPS)/top-repair $(STAMPS)/lane-signoff $(STAMPS)/a1-top
+	$(call stage,top-signoff,$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_TOP) signoff/bzd_top.toml)
+
+# The last stage of the longest chain, with the top's sign-off finished, takes more jobs.
+$(STAMPS)/top-a1-signoff: $(STAMPS)/a1-top $(STAMPS)/lane-a1-signoff $(STAMPS)/top-signoff
 	$(call stage,top-a1-signoff,$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_TOP_A1) signoff/bzd_top_a1.toml -D a1=$(A1_DIR))
 
-# The XOR (about 10 GB) and the layout checks wait for the top's sign-off: beside both sign-off runs, the XOR and the
-# simulations, a sign-off run was killed for memory on this machine.
-$(STAMPS)/a1-xor: $(STAMPS)/a1-lane $(STAMPS)/a1-top $(STAMPS)/top-signoff
+$(STAMPS)/a1-xor: $(STAMPS)/a1-lane $(STAMPS)/a1-top
 	$(call stage,a1-xor,$(a1_xor))
 
 $(STAMPS)/layout-checks: $(STAMPS)/top-repair $(STAMPS)/lane-signoff $(STAMPS)/top-signoff $(STAMPS)/a1-xor
