@@ -18,13 +18,13 @@ bzd_lane_a1,core_area_um2,23962.5
 bzd_lane_a1,die_area_um2,24646.5
 bzd_lane_a1,excepted_endpoints,0
 bzd_lane_a1,exceptions,4
-bzd_lane_a1,hold_slack_ns,0.00533
+bzd_lane_a1,hold_slack_ns,0.005334
 bzd_lane_a1,period_ns,1.176
 bzd_lane_a1,power_mw,63.4345
-bzd_lane_a1,setup_slack_ns,0.075419
+bzd_lane_a1,setup_slack_ns,0.075415
 bzd_lane_a1,synth_cells,40010
 bzd_lane_a1,timed_endpoints,33362
-bzd_lane_a1,wire_length_um,262273
+bzd_lane_a1,wire_length_um,262272
 bzd_top,bench_egress_bytes_per_kcycle,2531
 bzd_top,bench_lanes,6
 bzd_top,cell_area_um2,5977.89
@@ -52,7 +52,7 @@ bzd_top_a1,exceptions,15
 bzd_top_a1,hold_slack_ns,0.007881
 bzd_top_a1,max_delays_ns,1.176
 bzd_top_a1,period_ns,1.176
-bzd_top_a1,power_mw,385.538
+bzd_top_a1,power_mw,385.537
 bzd_top_a1,setup_slack_ns,0.006662
 bzd_top_a1,synth_cells,30470
 bzd_top_a1,timed_endpoints,33773
