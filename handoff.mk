@@ -38,7 +38,7 @@ handoff-a1-top: private run = $(HANDOFF_A1_TOP_RUN)
 handoff-a0-lane handoff-a1-lane: private typical_macros = $(RAM_LIBS)
 handoff-a0-top handoff-a1-top: private lane = $(handoff_root)/$(revision)/bzd_lane
 handoff-a0-top handoff-a1-top: private typical_macros = $(lane)/bzd_lane_typical.lib
-handoff-a0-top handoff-a1-top: private lane_views = \
+handoff-a0-top handoff-a1-top: private handoff_lane_views = \
   $(addprefix $(lane)/bzd_lane,.lef _slow.lib _typical.lib _fast.lib .gds)
 handoff-a0-top handoff-a1-top: private view_libraries = LANE_LEF=$(lane)/bzd_lane.lef \
   LANE_SLOW_LIB=$(lane)/bzd_lane_slow.lib LANE_FAST_LIB=$(lane)/bzd_lane_fast.lib
@@ -55,7 +55,7 @@ define handoff_level
 	@echo "handoff: $(revision) $(design) from $(layout) and $(run)"
 	@for file in $(layout)/6_final.odb $(layout)/6_final.gds $(layout)/6_final.spef $(run)/report.json \
 	  $(run)/layout/final.v $(run)/layout/final.pg.v $(addprefix $(run)/parasitics/,SS.spef TT.spef FF.spef) \
-	  $(constraints)/$(design)_func.sdc $(constraints)/$(design)_shift.sdc $(lane_views) $(xor_reference); do \
+	  $(constraints)/$(design)_func.sdc $(constraints)/$(design)_shift.sdc $(handoff_lane_views) $(xor_reference); do \
 	  test -s $$file || { echo "handoff: $$file is missing, so $(revision) $(design) cannot be handed off"; exit 1; }; \
 	done
 	rm -rf $(folder)
