@@ -177,9 +177,9 @@ File                           Content
 ``manifest.txt``               each file's SHA-256 and origin, the sign-off verdict and the commit of the sources
 =============================  =======================================================================================
 
-On the current layouts (``lane_r7p``, its A1, ``top_r13_repair3`` and its A1 ``a1_top_r13``) ``make handoff``
-builds all four folders. The manifests of ``a0/bzd_lane``, ``a0/bzd_top`` and ``a1/bzd_lane`` carry their sign-off
-runs' ``SIGNOFF PASS``; that of ``a1/bzd_top`` carries ``SIGNOFF FAIL`` with the checks that failed (see below).
+For release 1.0 (``make signoff`` on a clean checkout of commit 01004a7, the hand-off at commit 64734df) ``make
+handoff`` builds all four folders from ``lane_r7p``, its A1, ``top_r16`` and its A1 ``a1_top_r16``, and each level's
+manifest carries its sign-off run's ``SIGNOFF PASS`` with no check left out.
 
 Here ``NAME`` is ``bzd_lane`` or ``bzd_top`` and ``CORNER`` is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.7 V,
 25 C) or ``fast`` (FF, 0.77 V, 0 C). ``build/handoff/manifest.txt`` joins the four levels' manifests. The kit has one
@@ -187,16 +187,14 @@ set of extraction rules, so the three SPEF files of a level are equal. The Liber
 own final extraction, as the top's flow and sign-off read the lane's views, and the top's views are timed with the
 lane's views from the same folder.
 
-What is not signed off
-----------------------
+Sign-off state
+--------------
 
 A level is signed off only when its sign-off run gives ``SIGNOFF PASS`` and the project's own checks pass, and the
-design only when every level is. The lane's A0 and A1 pass. The top in the hand-off (``top_r13_repair3``) passes the
-sign-off command but is built from the RTL before the end stage's turn register, and misses two of the project's own
-clock targets: its lane clock pins are reached up to 347.7 ps after ``core_clk`` at SS against 316 ps, and the flat
-insertion from ``core_clk`` to any flop is 608.9 ps against 595 ps, which the chip's clock budget must allow for.
-A1 of that top (``a1_top_r13``) fails its sign-off: setup misses by 697.1 ps at SS, 93.3 ps at FF, on the egress
-word's select, 81 pins break the slew limit, and eight M2 rule violations remain in its GDS. It must not be taped out.
-The end stage of the current RTL carries A1's provision, and its top is not yet signed off. The manifest records each level's verdict and the checks that did not pass. The
+design only when every level is. At release 1.0 all four levels pass, and so do the project's own checks. The top
+(``top_r16``) reaches its lane clock pins at most 281.6 ps after ``core_clk`` at SS, within 5.3 ps of each other, and
+any flop at most 537.1 ps after it, against the budgets of 316 ps and 595 ps; the chip's clock budget takes the
+latter. A1 of the top (``a1_top_r16``) has +6.7 ps of setup slack at SS, 17.7 ps below A0's, and takes 30 spare gates
+against the estimate of about 25. The manifest records each level's verdict and the checks that did not pass. The
 current state of every target, with what is open and why, is kept in the Targets table and the Open section of the
 README, and every miss with its figure in ``signoff/pending``.

@@ -83,7 +83,9 @@ views (1.3), the top's flow (63.6), the repair round (50.4), A1 of the top (20.0
 A1 top's sign-off (35.8), about 4 h 42 min, with the layout checks (31.2 min) beside the last one.
 
 Memory, sampled every ten seconds with ``free`` by a shell loop beside the run (not a project check), peaked at
-45.9 GB of the machine's 47 at 02:05: the A1 top's sign-off run in its first minutes (about 36.6 GB), the two
+45.9 GB of the machine's 47 at 02:05 (at 02:03, at 44.3 GB, the processes of the simulations and layout checks were
+given an ``oom_score_adj`` of 1000 by hand, so that the kernel would stop them rather than a sign-off run; none was
+stopped): the A1 top's sign-off run in its first minutes (about 36.6 GB), the two
 simulations (about 5 GB) and the layout checks' timing session. In the new order the layout checks alone start
 beside that sign-off run and the simulations beside the top's, so the peak should be about 41 to 42 GB; that is an
 estimate from these samples, not a measurement.
@@ -136,3 +138,32 @@ chains, 54171 flops``; ``PASS four_state bzd_top netlist``; the layout checks al
 (lane pins 281.6 ps at SS, spread 5.3 and 5.2 ps, flat insertion 537.1 and 386.4 ps, skew 59.4 and 56.3 ps, flat
 func setup +24.4 ps at SS and hold +5.3 ps at FF, SLVT 20.1%, spares 3.46% and 24.5 um), and ``check_negative:
 every check failed on its bad input``.
+
+Release runs and hand-off
+-------------------------
+
+``signoff run --release`` was run on each configuration from a checkout beside the lock, on the clean run's build:
+``bzd_lane`` (-j 3), ``bzd_lane_a1`` (-j 3) and ``bzd_top`` (-j 8) on commit 67a1c17, ``bzd_top_a1`` (-j 14) on
+commit 64734df, which differs from 67a1c17 in ``handoff.mk`` and in the records (``README.rst`` and ``runs/``);
+the hand-off's check found every file that the four sign-off runs of the clean run had read equal at 64734df. These are the commands of ``make release`` with
+other job counts; the top's two runs took turns, for memory. With ``--release`` the ``record`` check compares every
+figure with ``runs/signoff.csv``, and ``lock`` compares the limits with the lock. An earlier release run of
+``bzd_lane`` on commit 01004a7, made while the top was still building, passed the same way.
+
+The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS bzd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bzd_lane_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bzd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bzd_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The first ``make handoff``, on commit 67a1c17, stopped at the lane on a shell syntax error: the hand-off's own
+variable for the top's lane views had the name of the Makefile's ``lane_views`` recipe (commit c49d8c1), which the
+lane's levels, with no value of their own, expanded into the file list. Commit 64734df renames the variable.
+``make handoff`` on commit 64734df then wrote the hand-off of both levels and both revisions from the clean run's
+databases and sign-off runs; its manifest, which the hand-off writes, is copied whole to ``runs/handoff_manifest.txt``.
+Each level's part names its layout, its sign-off run (``SIGNOFF PASS``, nothing not passed), the sources that the run
+read (equal to the commit) and the SHA-256 of each file; the A1 levels carry ``XOR PASS: 20 layers below V1 equal``
+against A0's handed-off GDS.

@@ -83,9 +83,10 @@ flow's after global routing, for ``top_r14`` the flow's final report (one hold m
 and the final ECO stage of commit 5d883e9: the trunk's taper, extraction and Vt swaps), and ``a1_top_r16`` revision
 A1 made on it by ``make a1-top``; both carry the figures of their whole recorded sign-off runs (``runs/top_trunk.rst``,
 ``runs/a1_eco.rst``).
-``make signoff`` on a clean checkout of commit 01004a7 built ``lane_r7p``, ``top_r16`` and ``a1_top_r16`` again with
-identical layouts and the same sign-off figures, and the lane's A1 with other wires on 17 nets and figures that
-differ in the fourth digit, since its earlier layout predated the committed ECO wiring (``runs/clean_rebuild.rst``).
+``make signoff`` on a clean checkout of commit 01004a7 built ``lane_r7p`` and ``top_r16`` again with identical
+layouts and the same sign-off figures, and ``a1_top_r16`` with an identical netlist, SPEF and top-level GDS; the
+lane's A1 came out with other wires on 17 nets and figures that differ in the fourth digit, since its earlier layout
+predated the committed ECO wiring, and the A1 top's power moved by 0.001 mW with it (``runs/clean_rebuild.rst``).
 
 Each run of the first full pass that decided something has a record beside this table: ``lane_first_layout`` (the outline is too small for
 52%), ``lane_new_outline`` (the resized lane), ``top_first_placement`` (the egress reset gate), ``first_synthesis``
