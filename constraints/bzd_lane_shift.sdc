@@ -2,8 +2,9 @@ create_clock -name core_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# every flop shifts, and the clock gates pass every edge
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as an input at 20% of the shift period, which checks its setup and hold at the
+# scan flops and the clock gates. Capture paths are then timed at the shift period as well.
+
 # test mode is on, as at the top during shift
 set_case_analysis 1 [get_ports test_mode]
 

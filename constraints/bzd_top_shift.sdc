@@ -5,8 +5,9 @@ create_clock -name csr_clk -period 10000 [get_ports csr_clk]
 set_clock_uncertainty -setup 35 [get_clocks csr_clk]
 set_clock_uncertainty -hold 10 [get_clocks csr_clk]
 
-# every flop shifts, and the clock gates pass every edge
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as an input at 20% of the shift period, which checks its setup and hold at the
+# scan flops and the clock gates. Capture paths are then timed at the shift period as well.
+
 # test mode takes the resets around their synchronizers
 set_case_analysis 1 [get_ports test_mode]
 # Bit 3 of each lane's status is reserved and tied low inside the lane until the metal-only revision drives it, so

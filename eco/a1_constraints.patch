@@ -12,8 +12,8 @@
  
 --- a/constraints/bzd_top_shift.sdc
 +++ b/constraints/bzd_top_shift.sdc
-@@ -9,9 +9,6 @@
- set_case_analysis 1 [get_ports scan_en]
+@@ -10,9 +10,6 @@
+ 
  # test mode takes the resets around their synchronizers
  set_case_analysis 1 [get_ports test_mode]
 -# Bit 3 of each lane's status is reserved and tied low inside the lane until the metal-only revision drives it, so

@@ -31,7 +31,7 @@ module bzd_lane_back (
   logic             byte_take;
 
   logic             group_valid;
-  logic [7:0]       group_byte;
+  logic [3:0][7:0]  group_bytes;
   logic [2:0]       group_count;
   logic             group_last;
   logic             group_take;
@@ -72,20 +72,20 @@ module bzd_lane_back (
     .byte_last   (byte_last),
     .byte_take   (byte_take),
     .group_valid (group_valid),
-    .group_byte  (group_byte),
+    .group_bytes (group_bytes),
     .group_count (group_count),
     .group_last  (group_last),
     .group_take  (group_take)
   );
 
   bzd_lane_crc32 u_crc32 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (group_take),
-    .last      (group_last),
-    .data_byte (group_byte),
-    .count     (group_count),
-    .crc       (c_crc)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (group_take),
+    .last       (group_last),
+    .data_bytes (group_bytes),
+    .count      (group_count),
+    .crc        (c_crc)
   );
 
   bzd_lane_pack u_pack (
@@ -95,7 +95,7 @@ module bzd_lane_back (
     .seq_push    (c_start),
     .seq_value   (c_seq),
     .group_valid (group_valid),
-    .group_byte  (group_byte),
+    .group_bytes (group_bytes),
     .group_count (group_count),
     .group_last  (group_last),
     .group_take  (group_take),

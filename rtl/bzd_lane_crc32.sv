@@ -3,7 +3,7 @@ module bzd_lane_crc32 (
   input  logic        rst_n,
   input  logic        enable,
   input  logic        last,
-  input  logic [7:0]  data_byte,
+  input  logic [31:0] data_bytes,
   input  logic [2:0]  count,
   output logic [31:0] crc
 );
@@ -23,41 +23,41 @@ module bzd_lane_crc32 (
     return result;
   endfunction
 
-  // row i of the update for n copies selects the bits of {byte, state} that feed bit i,
+  // row i of the update for n bytes selects the bits of {bytes, state} that feed bit i,
   // kept as one flat vector because Icarus takes no packed array parameter
-  function automatic logic [5119:0] update_rows();
-    logic [5119:0] rows;
+  function automatic logic [8191:0] update_rows();
+    logic [8191:0] rows;
     logic [31:0] state;
-    logic [7:0]  value;
+    logic [31:0] values;
     logic [31:0] column;
     rows = '0;
-    for (int input_bit = 0; input_bit < 40; input_bit++) begin
+    for (int input_bit = 0; input_bit < 64; input_bit++) begin
       state = (input_bit < 32) ? (32'd1 << input_bit) : 32'd0;
-      value = (input_bit < 32) ? 8'd0 : (8'd1 << (input_bit - 32));
+      values = (input_bit < 32) ? 32'd0 : (32'd1 << (input_bit - 32));
       column = state;
-      for (int copies = 0; copies < 4; copies++) begin
-        column = crc_byte(column, value);
+      for (int bytes = 0; bytes < 4; bytes++) begin
+        column = crc_byte(column, values[8 * bytes +: 8]);
         for (int output_bit = 0; output_bit < 32; output_bit++) begin
-          rows[(copies * 32 + output_bit) * 40 + input_bit] = column[output_bit];
+          rows[(bytes * 32 + output_bit) * 64 + input_bit] = column[output_bit];
         end
       end
     end
     return rows;
   endfunction
 
-  localparam logic [5119:0] ROWS = update_rows();
+  localparam logic [8191:0] ROWS = update_rows();
 
   logic [31:0]      remainder;
-  logic [39:0]      operand;
+  logic [63:0]      operand;
   logic [3:0][31:0] stepped;
   logic [31:0]      next_remainder;
 
-  // a group is one to four copies of the same byte, each count a flat xor of state and byte
-  assign operand = {data_byte, remainder};
+  // a group is one to four bytes, byte 0 first, each count a flat xor of state and bytes
+  assign operand = {data_bytes, remainder};
 
-  for (genvar copies = 0; copies < 4; copies++) begin : g_copies
+  for (genvar bytes = 0; bytes < 4; bytes++) begin : g_bytes
     for (genvar output_bit = 0; output_bit < 32; output_bit++) begin : g_bit
-      assign stepped[copies][output_bit] = ^(operand & ROWS[(copies * 32 + output_bit) * 40 +: 40]);
+      assign stepped[bytes][output_bit] = ^(operand & ROWS[(bytes * 32 + output_bit) * 64 +: 64]);
     end
   end
 

@@ -5,7 +5,7 @@ module bzd_lane_pack (
   input  logic             seq_push,
   input  logic [15:0]      seq_value,
   input  logic             group_valid,
-  input  logic [7:0]       group_byte,
+  input  logic [3:0][7:0]  group_bytes,
   input  logic [2:0]       group_count,
   input  logic             group_last,
   output logic             group_take,
@@ -36,6 +36,7 @@ module bzd_lane_pack (
   logic             beat_last;
   logic [15:0]      beat_seq;
   logic [31:0]      write;
+  logic [31:0][1:0] pick;
   logic             queue_pop;
   logic             fill_clk;
   logic             out_clk;
@@ -56,10 +57,11 @@ module bzd_lane_pack (
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
       beat_keep[lane] = lane < beat_count;
+      pick[lane] = 2'(lane - fill_count);
       if (lane < fill_count) begin
         beat_data[lane] = fill[lane];
       end else if (!flush && (lane < total)) begin
-        beat_data[lane] = group_byte;
+        beat_data[lane] = group_bytes[pick[lane]];
       end else begin
         beat_data[lane] = 8'd0;
       end
@@ -78,7 +80,7 @@ module bzd_lane_pack (
   always_ff @(posedge fill_clk) begin
     for (int lane = 0; lane < 32; lane++) begin
       if (write[lane]) begin
-        fill[lane] <= group_byte;
+        fill[lane] <= group_bytes[pick[lane]];
       end
     end
   end

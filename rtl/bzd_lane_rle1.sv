@@ -1,93 +1,49 @@
 module bzd_lane_rle1 (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       byte_valid,
-  input  logic [7:0] byte_value,
-  input  logic       byte_last,
-  output logic       byte_take,
-  output logic       group_valid,
-  output logic [7:0] group_byte,
-  output logic [2:0] group_count,
-  output logic       group_last,
-  input  logic       group_take
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            byte_valid,
+  input  logic [7:0]      byte_value,
+  input  logic            byte_last,
+  output logic            byte_take,
+  output logic            group_valid,
+  output logic [3:0][7:0] group_bytes,
+  output logic [2:0]      group_count,
+  output logic            group_last,
+  input  logic            group_take
 );
 
+  localparam int DEPTH = 6;
+
+  // token queue, entry 0 at the head
+  logic [DEPTH-1:0][7:0] token_byte;
+  logic [DEPTH-1:0][8:0] token_length;
+  logic [DEPTH-1:0]      token_last;
+  logic [2:0]            count;
+
+  // run decoder, one byte a cycle into the queue
   logic [7:0] previous;
   logic [1:0] run;
   logic       held;
-  logic [8:0] repeats;
-  logic       repeats_last;
-
-  logic       free;
-  logic       repeating;
   logic       same;
-  logic [8:0] total;
+  logic       push;
+  logic [7:0] push_byte;
+  logic [8:0] push_length;
 
-  logic       emit;
-  logic [7:0] emit_byte;
-  logic [2:0] emit_count;
-  logic       emit_last;
-  logic [7:0] previous_next;
-  logic [1:0] run_next;
-  logic       held_next;
-  logic [8:0] repeats_next;
-  logic       repeats_last_next;
-
-  assign free = !group_valid || group_take;
-  assign repeating = repeats != 9'd0;
-  assign byte_take = free && !repeating && byte_valid;
+  assign byte_take = byte_valid && (count < 3'(DEPTH));
   assign same = (run != 2'd0) && (byte_value == previous);
 
-  // the fourth byte of a run is held back and sent with its count, so a block never ends on an empty group
-  assign total = {1'b0, byte_value} + 9'd1;
-
+  // the fourth byte of a run waits for its count and goes into the queue with the repeats
   always_comb begin
-    emit = 1'b0;
-    emit_byte = previous;
-    emit_count = 3'd1;
-    emit_last = 1'b0;
-    previous_next = previous;
-    run_next = run;
-    held_next = held;
-    repeats_next = repeats;
-    repeats_last_next = repeats_last;
-
-    if (repeating) begin
-      emit = free;
-      emit_count = (repeats >= 9'd4) ? 3'd4 : repeats[2:0];
-      emit_last = repeats_last && (repeats <= 9'd4);
-      if (free) begin
-        repeats_next = repeats - {6'd0, emit_count};
-      end
-    end else if (byte_take) begin
+    push = 1'b0;
+    push_byte = byte_value;
+    push_length = 9'd1;
+    if (byte_take) begin
       if (held) begin
-        emit = 1'b1;
-        emit_count = (total >= 9'd4) ? 3'd4 : total[2:0];
-        emit_last = byte_last && (total <= 9'd4);
-        repeats_next = total - {6'd0, emit_count};
-        repeats_last_next = byte_last;
-        held_next = 1'b0;
-        run_next = 2'd0;
-      end else if (same && (run == 2'd3) && !byte_last) begin
-        held_next = 1'b1;
-        run_next = 2'd0;
-      end else if (same) begin
-        emit = 1'b1;
-        emit_byte = byte_value;
-        emit_last = byte_last;
-        run_next = run + 2'd1;
-      end else begin
-        emit = 1'b1;
-        emit_byte = byte_value;
-        emit_last = byte_last;
-        previous_next = byte_value;
-        run_next = 2'd1;
-      end
-
-      // a new block starts a new run
-      if (byte_last) begin
-        run_next = 2'd0;
-        held_next = 1'b0;
+        push = 1'b1;
+        push_byte = previous;
+        push_length = {1'b0, byte_value} + 9'd1;
+      end else if (!(same && run == 2'd3 && !byte_last)) begin
+        push = 1'b1;
       end
     end
   end
@@ -96,12 +52,115 @@ module bzd_lane_rle1 (
     if (!rst_n) begin
       run <= 2'd0;
       held <= 1'b0;
-      repeats <= 9'd0;
+    end else if (byte_take) begin
+      if (byte_last || held) begin
+        run <= 2'd0;
+        held <= 1'b0;
+      end else if (same && run == 2'd3) begin
+        run <= 2'd0;
+        held <= 1'b1;
+      end else if (same) begin
+        run <= run + 2'd1;
+      end else begin
+        run <= 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (byte_take && !held && !same) begin
+      previous <= byte_value;
+    end
+  end
+
+  // expander: four bytes a cycle from up to four tokens, never past the last token of a block
+  logic            free;
+  logic [3:0]      usable;
+  logic [3:0][2:0] share;
+  logic [3:0][2:0] ahead;
+  logic [2:0]      filled;
+  logic [3:0]      taken;
+  logic [2:0]      pops;
+  logic            crossing;
+  logic [8:0]      crossing_length;
+  logic [2:0]      emit_count;
+  logic            emit_last;
+  logic [3:0][7:0] emit_bytes;
+  logic            emit;
+
+  assign free = !group_valid || group_take;
+
+  always_comb begin
+    filled = 3'd0;
+    emit_last = 1'b0;
+    pops = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      usable[i] = 3'(i) < count;
+      for (int j = 0; j < i; j++) begin
+        usable[i] = usable[i] && !token_last[j];
+      end
+      share[i] = !usable[i] ? 3'd0 : (token_length[i] >= 9'd4) ? 3'd4 : token_length[i][2:0];
+      ahead[i] = filled;
+      filled = ((4'(filled) + 4'(share[i])) >= 4'd4) ? 3'd4 : filled + share[i];
+      taken[i] = usable[i] && (token_length[i] <= 9'd4) && ((4'(ahead[i]) + token_length[i][3:0]) <= 4'd4);
+      pops = pops + 3'(taken[i]);
+      emit_last = emit_last || (taken[i] && token_last[i]);
+    end
+    emit_count = filled;
+
+    // the head after this group, when a token is only partly sent
+    crossing = 1'b0;
+    crossing_length = token_length[0];
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) == pops && usable[i] && ahead[i] != 3'd4) begin
+        crossing = 1'b1;
+        crossing_length = token_length[i] - 9'(3'd4 - ahead[i]);
+      end
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      emit_bytes[lane] = token_byte[0];
+      for (int i = 1; i < 4; i++) begin
+        if (share[i] != 3'd0 && ahead[i] <= 3'(lane)) begin
+          emit_bytes[lane] = token_byte[i];
+        end
+      end
+    end
+  end
+
+  assign emit = free && (emit_count != 3'd0);
+
+  // queue update
+  logic [2:0] removed;
+  logic [2:0] kept;
+
+  assign removed = emit ? pops : 3'd0;
+  assign kept = count - removed;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i + int'(removed) < DEPTH) begin
+        token_byte[i] <= token_byte[i + int'(removed)];
+        token_length[i] <= token_length[i + int'(removed)];
+        token_last[i] <= token_last[i + int'(removed)];
+      end
+      if (push && 3'(i) == kept) begin
+        token_byte[i] <= push_byte;
+        token_length[i] <= push_length;
+        token_last[i] <= byte_last;
+      end
+    end
+    if (emit && crossing) begin
+      token_length[0] <= crossing_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 3'd0;
       group_valid <= 1'b0;
     end else begin
-      run <= run_next;
-      held <= held_next;
-      repeats <= repeats_next;
+      count <= kept + 3'(push);
       if (free) begin
         group_valid <= emit;
       end
@@ -109,10 +168,8 @@ module bzd_lane_rle1 (
   end
 
   always_ff @(posedge clk) begin
-    previous <= previous_next;
-    repeats_last <= repeats_last_next;
-    if (free) begin
-      group_byte <= emit_byte;
+    if (emit) begin
+      group_bytes <= emit_bytes;
       group_count <= emit_count;
       group_last <= emit_last;
     end

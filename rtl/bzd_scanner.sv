@@ -310,6 +310,16 @@ module bzd_scanner (
     .stream_full      (stream_full)
   );
 
-  assign idle = fifo_empty && flush == '0 && !stream_open && !emitter_busy && event_empty;
+  // words of a paused packet wait in the slots until the next word or the flush moves them on
+  logic words_held;
+
+  always_comb begin
+    words_held = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      words_held = words_held || slot_valid[s];
+    end
+  end
+
+  assign idle = fifo_empty && flush == '0 && !words_held && !stream_open && !emitter_busy && event_empty;
 
 endmodule
