@@ -75,6 +75,8 @@ module bzd_lane_rle1 (
 
   // expander: four bytes a cycle from up to four tokens, never past the last token of a block
   logic            free;
+  logic            ended;
+  logic [8:0]      length;
   logic [3:0]      usable;
   logic [3:0][2:0] share;
   logic [3:0][2:0] ahead;
@@ -92,17 +94,17 @@ module bzd_lane_rle1 (
 
   always_comb begin
     filled = 3'd0;
+    ended = 1'b0;
     emit_last = 1'b0;
     pops = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      usable[i] = 3'(i) < count;
-      for (int j = 0; j < i; j++) begin
-        usable[i] = usable[i] && !token_last[j];
-      end
-      share[i] = !usable[i] ? 3'd0 : (token_length[i] >= 9'd4) ? 3'd4 : token_length[i][2:0];
+      length = token_length[i];
+      usable[i] = (3'(i) < count) && !ended;
+      ended = ended || token_last[i];
+      share[i] = !usable[i] ? 3'd0 : (length >= 9'd4) ? 3'd4 : length[2:0];
       ahead[i] = filled;
       filled = ((4'(filled) + 4'(share[i])) >= 4'd4) ? 3'd4 : filled + share[i];
-      taken[i] = usable[i] && (token_length[i] <= 9'd4) && ((4'(ahead[i]) + token_length[i][3:0]) <= 4'd4);
+      taken[i] = usable[i] && (length <= 9'd4) && ((4'(ahead[i]) + length[3:0]) <= 4'd4);
       pops = pops + 3'(taken[i]);
       emit_last = emit_last || (taken[i] && token_last[i]);
     end
