@@ -125,20 +125,25 @@ tdata bits   Block status field
 95:72        number of output bytes of the block
 ===========  ==================================================================================
 
-A stream ends with a stream beat, with ``m_axis_tlast`` set and all of ``m_axis_tkeep`` set:
+A block with a format error has no CRC check, and its CRC mismatch flag is 0.
+
+A stream ends with a stream beat, which has ``m_axis_tlast`` and all of ``m_axis_tkeep`` set, ``m_axis_tdata[255:84]``
+and ``m_axis_tuser[20]`` at 0, and these fields:
 
 ===========  ==================================================================================
 tdata bits   Stream field
 ===========  ==================================================================================
 31:0         stream CRC combined from the computed block CRCs
 63:32        stream CRC stored after the end-of-stream magic (0 if none was taken)
-79:64        number of blocks in the stream; they are the blocks just before tuser[15:0]
+79:64        number of blocks in the stream, modulo 2^16. They are the blocks just before
+             tuser[15:0]
 83:80        stream error code: 0 none, 1 header error, 2 no end of stream, 3 a block failed
              (format error, CRC mismatch or next-header error), 4 stream CRC mismatch
 ===========  ==================================================================================
 
-Where several stream errors apply, the lowest nonzero code is given. The stream CRC is combined over the blocks in
-sequence order as ``crc = (crc << 1 | crc >> 31) ^ block_crc``, starting at 0.
+A stored CRC (block or stream bits 63:32) cut by the end of the block's load or of the packet is taken with its
+missing low bits as 0. Where several stream errors apply, the lowest nonzero code is given. The stream CRC is combined
+over the blocks in sequence order as ``crc = (crc << 1 | crc >> 31) ^ block_crc``, starting at 0.
 
 Order. The beats of one block are in order. Beats of different blocks interleave in any order. A block's final beat
 follows all its data beats, and a stream beat follows the final beats of all blocks of its stream. No other order is
@@ -157,9 +162,9 @@ Register port
 A transfer is a four-phase handshake on ``csr_clk``. The master drives ``csr_write``, ``csr_addr`` and ``csr_wdata``
 and raises ``csr_req``, and keeps all four unchanged until ``csr_ack`` rises. The block performs the access in the core
 domain and then raises ``csr_ack``, with ``csr_rdata`` valid for a read. The master then drops ``csr_req``, and the
-block drops ``csr_ack``. A new request may start once ``csr_ack`` is low. With both clocks at speed, ``csr_ack`` rises
-within 12 ``csr_clk`` cycles of ``csr_req`` and falls within 12 cycles of its fall. ``csr_rdata`` holds the last read
-value and is 0 after ``csr_rst_n``.
+block drops ``csr_ack``. A new request may start once ``csr_ack`` is low. The master holds ``csr_req`` low while
+``csr_rst_n`` is asserted. With both clocks at speed, ``csr_ack`` rises within 12 ``csr_clk`` cycles of ``csr_req`` and
+falls within 12 cycles of its fall. ``csr_rdata`` holds the last read value and is 0 after ``csr_rst_n``.
 
 ``csr_addr[1:0]`` is ignored. Unmapped addresses read as 0 and ignore writes. Reserved bits read as 0.
 
@@ -170,11 +175,12 @@ Offset   Register     Type  Reset   Fields
 0x04     ``CTRL``     RW    0       [0] ``enable``: ingress is taken while 1.
                                     [1] ``clear``: writing 1 clears the counters and the lane
                                     status; reads as 0
-0x08     ``STATUS``   RO    0       [0] ``idle``: no stream open, every lane empty and no egress
-                                    beat pending. [1] ``window``: ingress held by the reorder
-                                    window. [15:8] ``busy``: lane i holds a block
-0x0C     ``STREAMS``  RO    0       [15:0] streams ended without error, [31:16] streams ended
-                                    with an error
+0x08     ``STATUS``   RO    0       [0] ``idle``: no packet under way, no stream open, every
+                                    lane empty and no egress beat pending. [1] ``window``:
+                                    ingress held by the reorder window. [15:8] ``busy``: lane i
+                                    holds a block
+0x0C     ``STREAMS``  RO    0       accepted stream beats: [15:0] those with stream error
+                                    code 0, [31:16] those with any other code
 0x10     ``BLOCKS``   RO    0       blocks whose final beat was accepted
 0x14     ``ERRORS``   RO    0       [15:0] blocks with a format error, [31:16] blocks with a CRC
                                     mismatch
@@ -203,8 +209,9 @@ Reset           core_clk cycles       csr_clk cycles
 register and sequence number is cleared at the next ``core_clk`` edge. Beats already accepted are lost and the
 consumer must discard the incomplete blocks. The register side sees the core reset through a synchronizer on
 ``csr_clk``, two ``csr_clk`` cycles later, and then holds ``csr_ack`` low and starts no access. Within those two
-cycles ``csr_ack`` can still rise for an access that the core performed before the reset. A request raised or held across the core reset is performed
-once, after the reset ends.
+cycles ``csr_ack`` can still rise for an access that the core performed before the reset. A request raised or held
+across the core reset is performed once, after the reset ends. A request whose ``csr_ack`` has already risen is not
+performed again.
 
 ``csr_rst_n`` alone. ``csr_ack`` falls and ``csr_rdata`` clears at the next ``csr_clk`` edge. The core sees the reset
 through a synchronizer on ``core_clk`` and then clears its half of the handshake. An access that the core has already
@@ -248,7 +255,7 @@ Port                         Dir    Description
 ``done_seq[15:0]``           out    sequence number
 ``done_crc[31:0]``           out    computed CRC (0 for a format error)
 ``done_crc_stored[31:0]``    out    CRC from the block header
-``done_crc_error``           out    the computed CRC differs from the stored one
+``done_crc_error``           out    the computed CRC differs from the stored one (0 for a format error)
 ``done_error[3:0]``          out    format error code
 ``done_next[1:0]``           out    next-header error: bit 0 randomised, bit 1 origin pointer
 ``done_bytes[23:0]``         out    output bytes of the block
@@ -308,7 +315,8 @@ Code  Error
 12    no byte value used in the symbol map
 ====  ===========================================================================
 
-A CRC mismatch is not a format error. It is flagged on the block status beat, after the data.
+A CRC mismatch is not a format error. It is flagged on the block status beat, after the data. Data that ends with
+four equal bytes and no count byte gives those four bytes.
 
 Revision A1
 -----------

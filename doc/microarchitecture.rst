@@ -133,8 +133,12 @@ Signal                            Dir   Description
 ``c_bytes[23:0]``                 out   with ``c_done``: output bytes
 ================================  ====  ===========================================================
 
-The chase stops while the RLE1 expander cannot take a byte. The RLE1 expander stops while the packer's beat is full
-and not taken. The CRC takes up to four bytes a cycle, as the expander gives them.
+The RLE1 decoder turns each byte from the chase into a token of a byte value and a count from 1 to 256, and a queue
+holds six tokens. A run's fourth byte waits for its count byte and joins the repeats in one token. The chase stops
+while the queue is full. Each cycle the expander takes up to four tokens from the head of the queue and gives four
+output bytes, fewer only at the end of a block or when the queue holds fewer, and a token longer than the bytes left
+in the cycle stays at the head with its count reduced. The expander stops while the packer's beat is full and not
+taken. The CRC and the packer take the expander's one to four bytes, of any values, in one cycle.
 
 Sequencer
 ---------

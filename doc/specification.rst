@@ -19,7 +19,10 @@ window with the previous word, against the block magic and the end-of-stream mag
 numbers the blocks. It shifts each block so that the bit after its magic is bit 0 of a load word and streams it into
 a free lane at up to eight bytes a cycle, with the bit count of the last word. A block that passes 4 KiB is cut there
 and marked oversize. The dispatcher picks free lanes in rotation and stops the ingress when no lane can take a block
-or the reorder window is full.
+or the reorder window is full. After ``core_rst_n`` the first block goes to lane 0, and each later block to the first
+free lane after the lane loaded last, in lane order and from lane 5 back to lane 0. While a packet pauses, up to
+its last five ingress words (320 bits) stay in the scanner until the packet goes on or ends, so a block that starts in
+them is not yet in a lane and shows no lane busy.
 
 Compressed data holds either magic by chance about once in 2^47 bit offsets, which at full rate is every few hours on
 each channel. The scanner therefore takes a later block magic as a boundary only when the randomised bit after it is
@@ -69,11 +72,12 @@ will be empty in that cycle, so a source that sees ready always finds room. Its 
 behind it, which keeps one beat a cycle moving while the stage to the east keeps ready high. Turns go round the lanes
 by number, and the west stream takes the turns of all lanes to the west of the column, so column c gives the west
 stream 2c of every 2c + 2 turns. Every lane gets an equal share of a saturated egress while all lanes have beats. The
-west stream keeps the turns of western lanes that are idle, so with only the eastern lanes busy these get fewer turns
-(lane 5 one in five with lanes 0 to 2 idle), and nothing is lost or reordered. A waiting lane sees at most five other
-grants before its own at each column. Over any stretch in which every lane keeps a beat waiting, the lanes' counts of
-data beats taken at the egress differ by at most two. Records take the same path through one register in each column,
-the west stream and the two lanes in rotation.
+west stream keeps the turns of western lanes that are idle, so with only some lanes busy the busy lanes of the
+eastern columns get fewer turns (with lanes 0 to 2 idle, lanes 3, 4 and 5 get 8, 4 and 3 of every 15 beats), and
+nothing is lost or reordered. A waiting lane sees at most five other grants before its own at each column. Over any
+stretch in which every lane keeps a beat waiting, the lanes' counts of data beats taken at the egress differ by at
+most two. Records take the same path through one register in each column, the west stream and the two lanes in
+rotation.
 
 The end stage takes beats into a register pair whose ready is a flip-flop, and sends to the egress register, in this
 order of priority, the stream beat from the CRC combine, the block status beat held in its turn register, and the data
@@ -87,10 +91,11 @@ the record is in and either the last data beat has gone or the block has a forma
 rotation into the turn register, which holds the picked entry's sequence number, slot, flags, CRCs, code and byte
 count, at least one cycle ahead of the status beat. The status beat is made from that register and writes the block's CRC into
 the combine table. The egress word's select and the block result therefore start from flip-flops and not from the pick
-among 16 entries, which is what revision A1 builds on (below). A status beat leaves at the earliest two cycles after
-the last data beat of its block, and data beats go on meanwhile. An entry is freed only when the final beat of
-its block is accepted at the egress. The reorder window keeps block s + 16 from starting before then, so a record never
-meets an occupied entry and the record stream never stops.
+among 16 entries, which is what revision A1 builds on (below). A status beat enters the egress register at the
+earliest three cycles after the last data beat of its block, and data beats go on meanwhile. When the egress register
+pair holds both beats, the status beat can follow the last data beat at the port in the next cycle. An entry is freed
+only when the final beat of its block is accepted at the egress. The reorder window keeps block s + 16 from starting
+before then, so a record never meets an occupied entry and the record stream never stops.
 
 Revision A1 holds the last data beat of a block at the head of the end stage's input until the table entry of its
 block holds the record, and takes the beat's flags from that entry. The record arrives however the beats are held, so
