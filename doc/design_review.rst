@@ -175,9 +175,8 @@ freed and reused by block s + 16, egress backpressure in each cycle of the hold 
 mid-transfer, and R13's overtaking case. The stream beat's priority, ``idle`` and the fairness of the rotation were
 read as well.
 
-In A0 a last data beat granted in cycle t marks its entry at t + 1, where the turn is loaded if the record is in. The
-status beat is granted at t + 2 and reaches the port two cycles after the data beat, while data beats of other blocks
-take t + 1. A block's status beat still follows its data, and a stream beat still follows the status beats of its
+In A0 a last data beat granted in cycle t marks its entry at t + 2, where the turn is loaded if the record is in. The
+status beat is granted at t + 3, while data beats of other blocks take t + 1 and t + 2. A block's status beat still follows its data, and a stream beat still follows the status beats of its
 blocks, because the same grant writes the block result. A format error's entry is due in the cycle after its record is
 taken and is granted a cycle later. The turn register only ever holds a valid entry that is marked sent. An entry is
 freed when its final beat is accepted, and that beat leaves from the turn register, so the turn has let the entry go
