@@ -15,6 +15,7 @@ module bzd_top_tb;
   localparam int SHARE_SPREAD = 2;
   localparam int SHARE_MIN_BEATS = 32;
   localparam int HOLD_CYCLES = 4000;
+  localparam int PAUSE_CYCLES = 1500;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
@@ -1091,6 +1092,115 @@ module bzd_top_tb;
     end
   endtask
 
+  // the first beats of the packet, which the ingress must take on consecutive cycles
+  task automatic open_packet(input int beats, input string what);
+    int accepted [2];
+    int taken;
+    int give_up;
+    ingress_limit = beats;
+    taken = 0;
+    give_up = cycle + HOLD_LIMIT;
+    while (ingress_index < beats && cycle < give_up) begin
+      @(negedge core_clk);
+      if (ingress_index > taken) begin
+        accepted[taken] = cycle;
+        taken++;
+      end
+    end
+    if (ingress_index != beats) begin
+      fail($sformatf("%s: %0d of %0d opening beats taken", what, ingress_index, beats));
+      finish_run();
+    end
+    if (beats == 2) begin
+      note($sformatf("%s: opening beats taken at cycles %0d and %0d", what, accepted[0], accepted[1]));
+      if (accepted[1] != accepted[0] + 1) begin
+        fail($sformatf("%s: the second beat was taken %0d cycles after the first", what, accepted[1] - accepted[0]));
+      end
+    end else begin
+      note($sformatf("%s: opening beat taken at cycle %0d", what, accepted[0]));
+    end
+  endtask
+
+  // STATUS through a pause with the packet open
+  task automatic expect_open(input string what);
+    logic [31:0] value;
+    logic [31:0] idle_value;
+    int idle_cycle;
+    int held_at;
+    int pause_end;
+    int reads;
+    int idle_reads;
+    held_at = ingress_index;
+    pause_end = cycle + PAUSE_CYCLES;
+    reads = 0;
+    idle_reads = 0;
+    idle_cycle = -1;
+    idle_value = '0;
+    while (cycle < pause_end) begin
+      csr_read(ADDR_STATUS, value);
+      reads++;
+      if (value[0] !== 1'b0) begin
+        if (idle_reads == 0) begin
+          idle_value = value;
+          idle_cycle = cycle;
+        end
+        idle_reads++;
+      end
+    end
+    note($sformatf("%s: %0d STATUS reads over %0d cycles, %0d of them idle", what, reads, PAUSE_CYCLES, idle_reads));
+    if (ingress_index != held_at) begin
+      fail($sformatf("%s: %0d ingress beats taken during the pause", what, ingress_index - held_at));
+    end
+    if (idle_reads > 0) begin
+      fail($sformatf("%s: STATUS read %h at cycle %0d, idle with the packet open (%0d of %0d reads)", what,
+                     idle_value, idle_cycle, idle_reads, reads));
+    end
+  endtask
+
+  // The source stops after the opening beats, or stays valid while CTRL.enable is 0. The write of 0 takes effect
+  // only after its handshake, so the source waits for the acknowledge before it offers the third beat.
+  task automatic idle_pass(input string name, input int opening, input bit by_enable, input string what);
+    pulse_reset(1, 1);
+    enable_ingress();
+    start_traffic(name);
+    ingress_limit = 0;
+    if (ingress_file[0][72:0] !== {1'b0, 8'hFF, 64'h2659_4131_3968_5A42} || ingress_file[1][72:64] !== {1'b0, 8'hFF}
+        || ingress_file[1][15:0] !== 16'h5953 || packet_end(0) != ingress_beats) begin
+      fail($sformatf("case %s is not one packet that opens with BZh9 and the block magic", name));
+      finish_run();
+    end
+
+    open_packet(opening, what);
+    if (by_enable) begin
+      csr_write_register(ADDR_CTRL, 32'd0);
+      ingress_stop_cycle = cycle + 2;
+      ingress_limit = ingress_beats;
+    end
+    expect_open(what);
+    if (by_enable) begin
+      ingress_stop_cycle = CYCLE_LIMIT + 1;
+      enable_ingress();
+    end
+
+    ingress_limit = ingress_beats;
+    wait_traffic();
+    if (egress_matched != egress_beats) begin
+      fail($sformatf("%s: %0d of %0d egress beats arrived", what, egress_matched, egress_beats));
+    end
+    check_registers({what, ", drained"});
+  endtask
+
+  // idle must stay 0 from the first beat of a packet until the packet has ended and its blocks have left
+  task automatic test_idle(input string name);
+    ingress_gap_pct = 0;
+    egress_ready_pct = 100;
+    egress_bursts = 0;
+    egress_hold = 0;
+    idle_pass(name, 1, 0, "paused after the first beat");
+    idle_pass(name, 2, 0, "paused after the second beat");
+    idle_pass(name, 2, 1, "enable cleared after the second beat");
+  endtask
+
   // reset in mid-traffic and an access in the first cycle after it
   task automatic reset_in_traffic(input bit core, input bit csr);
     int stop_at;
@@ -1779,7 +1889,11 @@ module bzd_top_tb;
       "fairness": test_fairness(case_name);
       "hold": test_hold(case_name);
       "merge": test_merge();
-      "csr": test_csr();
+      "csr": begin
+        test_csr();
+        test_idle("top_hold");
+      end
+      "idle": test_idle("top_hold");
       "reset_core": test_reset(1, 0);
       "reset_csr": test_reset(0, 1);
       "reset_both": test_reset(1, 1);
