@@ -52,10 +52,10 @@ def worst_header_block(rng):
     return encoded(data, tables=6)
 
 
-def runs_data(rng, count, length, tail=3):
+def runs_data(rng, lengths, tail=3):
     data = bytearray()
     previous = -1
-    for _ in range(count):
+    for length in lengths:
         value = rng.choice([value for value in LETTERS if value != previous])
         data.extend(bytes([value]) * length)
         previous = value
@@ -68,14 +68,22 @@ def runs_data(rng, count, length, tail=3):
 
 def minimum_block(rng):
     # runs of exactly four cost five bytes each and decode to four
-    data = runs_data(rng, 409, 4)
+    data = runs_data(rng, [4] * 409)
     check(len(writer.run_length_encode(data)) == FULL and len(data) == 1639, "minimum-output block size")
     return encoded(data)
 
 
 def expanding_block(rng):
-    data = runs_data(rng, 409, 255)
+    data = runs_data(rng, [255] * 409)
     check(len(writer.run_length_encode(data)) == FULL, "expanding block size")
+    return encoded(data)
+
+
+# Runs of four and a count byte that steps from low to high make a full block whose first stage gives 17,000 to
+# 23,000 bytes, so the lane's last phase is bound by its output of four bytes a cycle.
+def output_bound_block(rng, low, high):
+    data = runs_data(rng, [4 + low + index % (high - low + 1) for index in range(409)])
+    check(len(writer.run_length_encode(data)) == FULL, "output-bound block size")
     return encoded(data)
 
 
@@ -268,9 +276,17 @@ def scanned_loads(data):
 def lane_workload():
     rng = random.Random(101)
     blocks = [worst_header_block(rng) if index == 3 else text_block(rng) for index in range(8)]
+
+    # back to back, so that the largest outputs follow other output-bound blocks in the steady state
+    for low, high in ((36, 40), (42, 46), (46, 50), (50, 54), (46, 50), (50, 54)):
+        blocks.append(output_bound_block(rng, low, high))
+
     results = lane_case("lane_workload", [load(block, seq) for seq, block in enumerate(blocks)])
     check(all(result.error == 0 and not result.crc_error for result in results), "lane_workload has a failure")
     check(results[3].tables == 6 and results[3].in_use == 256, "worst-case header missing")
+    outputs = [len(result.output) for result in results[8:]]
+    check(all(result.nblock == FULL for result in results[8:]) and min(outputs) >= 17000 and max(outputs) <= 23000,
+          "output-bound block sizes")
 
 
 def lane_errors():
@@ -808,10 +824,10 @@ def long_header_block(rng, size, tables, used):
 
 def top_overtake():
     rng = random.Random(208)
-    filler = [encoded(runs_data(rng, 20, 255)) for _ in range(3)]
+    filler = [encoded(runs_data(rng, [255] * 20)) for _ in range(3)]
     earlier = long_header_block(rng, 30, 4, 128)
     earlier.crc ^= 1 << rng.randrange(32)
-    blocks = [text_block(rng, 24), encoded(runs_data(rng, 20, 255), tables=6, used=list(range(256))),
+    blocks = [text_block(rng, 24), encoded(runs_data(rng, [255] * 20), tables=6, used=list(range(256))),
               text_block(rng, 20)] + filler + [earlier, long_header_block(rng, 24, 6, 256)]
     groups = top_case("top_overtake", [writer.stream_bytes(blocks)])
     results = blocks_of(groups)
@@ -840,7 +856,7 @@ def top_multi():
 # wait in the end stage's table while the others' final beats are accepted. The last of them is sequence number 13
 def top_fairness():
     rng = random.Random(209)
-    blocks = [text_block(rng, 24) for _ in range(8)] + [encoded(runs_data(rng, 30, 255)) for _ in range(6)]
+    blocks = [text_block(rng, 24) for _ in range(8)] + [encoded(runs_data(rng, [255] * 30)) for _ in range(6)]
     groups = top_case("top_fairness", [writer.stream_bytes(blocks)])
     results = blocks_of(groups)
     check(len(results) == 14 and min(len(result.output) for result in results[8:]) > 7000, "top_fairness sizes")
