@@ -630,6 +630,18 @@ def spill_block(rng, spill, phase):
     return block
 
 
+# The data before RLE1 ends in four equal bytes and no count byte. bzip2 rejects such a block, and the lane gives the
+# four bytes, so no bz2 check is made. lead sets how many single bytes come before the four.
+def open_run_block(rng, lead):
+    data = bytearray(runs_first_stage(rng, [rng.randrange(256) for _ in range(rng.randint(2, 6))], 2))
+    for _ in range(lead):
+        data.append(rng.choice([value for value in range(256) if value != data[-1]]))
+    value = rng.choice([value for value in range(256) if value != data[-1]])
+    block = writer.encode_first_stage(bytes(data) + bytes([value]) * 4)
+    check(block.data.endswith(bytes([value]) * 4) and not block.data.endswith(bytes([value]) * 5), "open run block")
+    return block
+
+
 def runs_block(rng, counts, groups=3):
     block = writer.encode_first_stage(runs_first_stage(rng, counts, groups))
     good(block)
@@ -649,6 +661,8 @@ def lane_runs():
         blocks.append(runs_block(rng, counts[index * len(counts) // 48:(index + 1) * len(counts) // 48]))
     for ending in range(12):
         blocks.append(spill_block(rng, 1 + ending % 3, ending // 3))
+    for lead in range(4):
+        blocks.append(open_run_block(rng, lead))
     results = lane_case("lane_runs", [load(block, seq) for seq, block in enumerate(blocks)])
     check(not any(result.error or result.crc_error for result in results), "lane_runs has a failure")
     check(len({len(result.output) % lane.BEAT_BYTES for result in results}) > 16, "lane_runs last beat sizes")
