@@ -121,24 +121,29 @@ A        Huffman, move-to-front and zero runs             2,220                 
                                                                                  table switch, zero runs written
                                                                                  eight bytes a cycle
 B        cumulative count and scatter                     2,200                  one next-pointer entry a cycle
-C        chase, RLE1, CRC-32 and packing                  2,100 for text         one chase step a cycle, RLE1 up to
-                                                                                 four bytes a cycle
+C        chase, RLE1, CRC-32 and packing                  2,100 for text, N / 4  one chase step a cycle, RLE1 four
+                                                          for N output bytes     output bytes a cycle from up to four
+                                                                                 runs or single bytes
 =======  ===============================================  =====================  =====================================
 
 Phase A of the next block overlaps phase C of the current one. Phase B is serial, because it empties the move-to-front
-buffer and fills the next-pointer vector. A block therefore costs B plus the larger of A and C:
+buffer and fills the next-pointer vector, and it waits for the chase of the block before, which stops while RLE1's
+token queue is full. A full block of N output bytes therefore costs B plus the larger of A and C:
 
 .. math::
 
-   T_{block} = 2200 + \max(90 + 1960 + 2220,\ 2100) = 6470 \text{ cycles}
+   T_{block} = 2200 + \max(90 + 1960 + 2220,\ 2100,\ N / 4) = 2200 + \max(4270,\ N / 4) \text{ cycles}
 
-against the 8,000 that the throughput needs, a margin of 19%. No clearing pass is needed, because a 128-bit
-first-touch vector makes each count word read as zero until it is first written in the block.
+This is 6,470 cycles up to N = 17,080, a margin of 19% against the 8,000 that the throughput needs, and reaches 8,000
+at N = 23,200. Above 17,080 bytes a block is bound by its output, which RLE1 sustains at four bytes a cycle whatever
+the mix of runs and single bytes. In the lane bench's workload test, full blocks of 21,269 and 22,905 output bytes
+take 7,490 and 7,897 cycles. No clearing pass is needed, because a 128-bit first-touch vector makes each count word
+read as zero until it is first written in the block.
 
 A full block decodes to at least 1,639 bytes (runs of four with a count of 0). A lane then gives
 1,639 / 6,470 = 0.253 bytes a cycle, and about 0.31 for text-like data, against the 0.25 required for each lane. Six
-lanes give at least 1.52 bytes a cycle. A block whose RLE1 output passes about 15,000 bytes is bound by its output instead, at four bytes
-a cycle.
+lanes give at least 1.52 bytes a cycle. A full block of more than 23,200 output bytes takes longer than 8,000 cycles,
+while its lane gives more than 2.9 bytes a cycle.
 
 Decoding stops with a format error, and emits no data, on the conditions listed in the interface document. All of them
 are found in phase A, before any output. A CRC mismatch is reported after the data.
