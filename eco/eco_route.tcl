@@ -18,8 +18,18 @@ puts "eco: [dict size $::eco_touched] nets touched"
 # near them is fixed wiring without pins and each touched net ends on the M2 pads of its VIA12s, and splices their
 # wiring into the patched database as 6_1_fill.odb, in a session of its own. Every other wire and every VIA12 of A0
 # stays exactly as it is.
+# A route stage that exits with 3 has found held nets under its wiring and listed them, and is run again with them.
 set script [file join [file dirname [info script]] eco_wires.py]
+file delete $::env(RESULTS_DIR)/eco_extra_nets.txt
 foreach stage {route splice} {
   set ::env(ECO_STAGE) $stage
-  exec openroad -no_splash -exit -python $script >@ stdout 2>@ stderr
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {exec openroad -no_splash -exit -python $script >@ stdout 2>@ stderr} result options]} {
+      break
+    }
+    set code [dict get $options -errorcode]
+    if {$stage ne "route" || $attempt >= 4 || [lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3} {
+      return -code error $result
+    }
+  }
 }

@@ -18,6 +18,7 @@ TOUCHED = os.path.join(RESULTS, "eco_touched.txt")
 OUTPUT = os.path.join(RESULTS, "6_1_fill.odb")
 SCRATCH = os.path.join(RESULTS, "6_0_eco_scratch.odb")
 STATE = os.path.join(RESULTS, "eco_landings.json")
+EXTRA = os.path.join(RESULTS, "eco_extra_nets.txt")
 THREADS = int(os.environ.get("NUM_CORES", "3"))
 MIN_LAYER = os.environ.get("MIN_ROUTING_LAYER", "M2")
 MAX_LAYER = os.environ.get("MAX_ROUTING_LAYER", "M5")
@@ -28,6 +29,11 @@ REACH = 20000
 
 
 class Failure(Exception):
+    pass
+
+
+# A held net that the routed wiring overlaps: the route stage is run again with it among the touched nets.
+class Reroute(Exception):
     pass
 
 
@@ -526,9 +532,42 @@ def main():
         splice(design)
 
 
+# Held wiring that the routed nets overlap on one layer. The router left such a short on the lane at commit 5ba646d
+# and reported no violation, so the routed wiring is checked here before it is spliced.
+def held_shorts(block, touched):
+    routed = []
+    for name in sorted(touched):
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            routed += [(layer, shape, name) for layer, shape in wire_shapes(net.getWire())[0]]
+    if not routed:
+        return set()
+    area = (min(shape[0] for _, shape, _ in routed), min(shape[1] for _, shape, _ in routed),
+            max(shape[2] for _, shape, _ in routed), max(shape[3] for _, shape, _ in routed))
+    found = {}
+    for net in block.getNets():
+        name = net.getName()
+        if name in touched or net.isSpecial() or net.getWire() is None:
+            continue
+        for layer, shape in wire_shapes(net.getWire())[0]:
+            if not overlaps(grow(shape, 1), area):
+                continue
+            for other_layer, other, owner in routed:
+                if layer == other_layer and overlaps(grow(shape, 1), other) and name not in found:
+                    found[name] = (owner, layer, shape)
+    for name, (owner, layer, shape) in sorted(found.items()):
+        log("%s of %s overlaps held %s at %s" % (layer, owner, name, shape))
+    return set(found)
+
+
 def route(design):
     with open(TOUCHED) as handle:
         touched = {line.strip() for line in handle if line.strip()}
+    if os.path.isfile(EXTRA):
+        with open(EXTRA) as handle:
+            extra = {line.strip() for line in handle if line.strip()}
+        log("routed again with %s" % ", ".join(sorted(extra)))
+        touched |= extra
     design.readDb(PATCHED)
     block = design.getBlock()
     touched = {name for name in touched if block.findNet(name) is not None}
@@ -566,6 +605,13 @@ def route(design):
     if sorted(grid.getGridX()) != lines:
         raise Failure("global routing moved the gcell grid that the landing terminals keep off")
     detailed_route(design, os.path.join(REPORTS, "eco_route_drc.rpt"))
+    shorted = held_shorts(block, touched)
+    if shorted:
+        with open(EXTRA, "a") as handle:
+            for name in sorted(shorted):
+                handle.write(name + "\n")
+        raise Reroute("the routed wiring overlaps %d held nets" % len(shorted))
+    log("routed wiring overlaps no held net")
     design.writeDb(SCRATCH)
 
 
@@ -623,6 +669,9 @@ def splice(design):
 if __name__ == "__main__":
     try:
         main()
+    except Reroute as error:
+        print("ECO REROUTE: %s" % error, flush=True)
+        sys.exit(3)
     except Failure as error:
         print("ECO FAIL: %s" % error, flush=True)
         sys.exit(1)
