@@ -49,6 +49,9 @@ top_r14                    6565a47       GDS             +6.1 ps      0         
 top_r15                    6565a47       GDS             +17.3 ps     0          +4.3 ps     0         0           -
 top_r16                    6565a47       GDS             +24.4 ps     0          +7.9 ps     0         0           5,978 um2
 a1_top_r16                 6565a47+A1    GDS             +6.7 ps      0          +7.9 ps     -         0           5,978 um2
+lane_r8                    5ba646d       GDS             +109.6 ps    0          +0.8 ps     0         0           6,507 um2
+a1_lane_r8                 5ba646d+A1    GDS             +109.6 ps    0          +0.8 ps     -         1 short     6,507 um2
+top_r17                    5ba646d       repair round    +19.8 ps     -          -8.7 ps     -         -           -
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -95,3 +98,7 @@ its overflow and clock misses). Routed figures are the sign-off command's, at it
 
 The RTL column gives the commit whose RTL the run used. ``pre-913332d`` is the lane RTL as it stood before the lane was
 first committed; it differs from that commit in the lane partition's port wiring and the front's oversize rule.
+
+``lane_r8``, ``a1_lane_r8`` and ``top_r17`` are the runs of ``make signoff`` at commit 5ba646d, the RTL with the
+four-byte RLE1 and the idle fix, recorded in ``four_byte_rle1``. ``top_r17``'s figures are those of the final ECO
+stage's session on the repaired layout, which stopped on three slew misses.

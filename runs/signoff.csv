@@ -1,30 +1,30 @@
 name,figure,value
-bzd_lane,bench_block_cycles,6238
-bzd_lane,cell_area_um2,6389.42
+bzd_lane,bench_block_cycles,7897
+bzd_lane,cell_area_um2,6507.35
 bzd_lane,core_area_um2,23962.5
 bzd_lane,die_area_um2,24646.5
 bzd_lane,excepted_endpoints,0
-bzd_lane,exceptions,4
-bzd_lane,hold_slack_ns,0.00533
+bzd_lane,exceptions,3
+bzd_lane,hold_slack_ns,0.000797
 bzd_lane,period_ns,1.176
-bzd_lane,power_mw,63.4343
-bzd_lane,setup_slack_ns,0.075414
-bzd_lane,synth_cells,39865
-bzd_lane,timed_endpoints,33358
-bzd_lane,wire_length_um,262141
-bzd_lane_a1,bench_block_cycles,6238
-bzd_lane_a1,cell_area_um2,6389.42
+bzd_lane,power_mw,63.0309
+bzd_lane,setup_slack_ns,0.109599
+bzd_lane,synth_cells,40910
+bzd_lane,timed_endpoints,42013
+bzd_lane,wire_length_um,270058
+bzd_lane_a1,bench_block_cycles,7897
+bzd_lane_a1,cell_area_um2,6507.35
 bzd_lane_a1,core_area_um2,23962.5
 bzd_lane_a1,die_area_um2,24646.5
 bzd_lane_a1,excepted_endpoints,0
-bzd_lane_a1,exceptions,4
-bzd_lane_a1,hold_slack_ns,0.005334
+bzd_lane_a1,exceptions,3
+bzd_lane_a1,hold_slack_ns,0.000797
 bzd_lane_a1,period_ns,1.176
-bzd_lane_a1,power_mw,63.4345
-bzd_lane_a1,setup_slack_ns,0.075415
-bzd_lane_a1,synth_cells,40010
-bzd_lane_a1,timed_endpoints,33362
-bzd_lane_a1,wire_length_um,262272
+bzd_lane_a1,power_mw,63.0313
+bzd_lane_a1,setup_slack_ns,0.109606
+bzd_lane_a1,synth_cells,40869
+bzd_lane_a1,timed_endpoints,42017
+bzd_lane_a1,wire_length_um,270289
 bzd_top,bench_egress_bytes_per_kcycle,2531
 bzd_top,bench_lanes,6
 bzd_top,cell_area_um2,5977.89
