@@ -180,3 +180,7 @@ export ECO_KEEP_CLOCK_WIRES = 1
 # the specification's slew limit at SS in ps, and the margin in % kept below it
 export ECO_VT_SLEW_LIMIT = 320
 export ECO_VT_SLEW_MARGIN = 5
+# The final ECO stage first buffers nets whose pins over the slew limit less that margin lie farther than this from
+# their driver, in um (route_fix_eco.tcl), with this cell halfway along
+export ECO_FIX_SPAN = 40
+export ECO_FIX_BUFFER = BUFx6f_ASAP7_75t_L
