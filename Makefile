@@ -143,25 +143,29 @@ $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco $(TOP_ECO_STEPS) && \
 for suffix in $(TOP_FINAL_FILES); do cp $(TOP_ECO_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/ || exit 1; done
 endef
 
-# The final ECO stage on the repaired layout: the last far slew misses and hold misses mended by new cells routed
-# among the kept wires, with the clock trunk held (flow/common/route_fix_eco.tcl, hold_trunk.py and
-# route_fix_route.tcl), the trunk's M6 and M7 wires at the default width
-# (flow/bzd_top/trunk_taper.py, since the router spaces other nets from its wide wires as from narrow ones), the
-# layout extracted again, the last near slew misses mended by Vt swaps that keep every wire
-# (flow/common/slew_vt_eco.tcl), and the GDS written again.
+# The final ECO stage on the repaired layout: the trunk's M6 and M7 wires at the default width
+# (flow/bzd_top/trunk_taper.py, since the router spaces other nets from its wide wires as from narrow ones), the last
+# far slew misses and hold misses mended by new cells routed among the kept wires, with the tapered trunk held as
+# fixed wiring (flow/common/route_fix_eco.tcl, hold_trunk.py, route_fix_route.tcl and route_fix_finish.tcl), the layout extracted again,
+# the last near slew misses mended by Vt swaps that keep every wire (flow/common/slew_vt_eco.tcl), and the GDS
+# written again.
 define top_final_eco
 mkdir -p $(TOP_ECO_RESULTS) && \
 for suffix in odb sdc spef def v; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/6_final.$$suffix || exit 1; done && \
-( $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/route_fix_eco.tcl \
-    RUN_LOG_NAME_STEM=6_8_fix_eco && \
-  HOLD_ODB=$(TOP_ECO_RESULTS)/6_8_fix_grt.odb HOLD_OUT=$(TOP_ECO_RESULTS)/6_8_fix_held.odb \
-    openroad -python -exit -no_splash flow/common/hold_trunk.py && \
-  $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/route_fix_route.tcl \
-    RUN_LOG_NAME_STEM=6_8_fix_route ) > $(TOP_WORK)/fix_eco.log 2>&1; status=$$?; \
-cat $(TOP_WORK)/fix_eco.log; [ $$status -eq 0 ] && grep -q "^fix eco: written" $(TOP_WORK)/fix_eco.log && \
 TAPER_ODB=$(TOP_ECO_RESULTS)/6_final.odb TAPER_DEF=$(TOP_ECO_RESULTS)/6_final.def TAPER_OUT=$(TOP_ECO_RESULTS)/6_final.odb \
   openroad -python -exit -no_splash flow/bzd_top/trunk_taper.py > $(TOP_WORK)/trunk_taper.log 2>&1; status=$$?; \
 cat $(TOP_WORK)/trunk_taper.log; [ $$status -eq 0 ] && grep -q "^trunk taper: [0-9]* nets" $(TOP_WORK)/trunk_taper.log && \
+( $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/route_fix_eco.tcl \
+    RUN_LOG_NAME_STEM=6_8_fix_eco && \
+  HOLD_MODE=hold HOLD_ODB=$(TOP_ECO_RESULTS)/6_8_fix_grt.odb HOLD_OUT=$(TOP_ECO_RESULTS)/6_8_fix_held.odb \
+    openroad -python -exit -no_splash flow/common/hold_trunk.py && \
+  $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/route_fix_route.tcl \
+    RUN_LOG_NAME_STEM=6_8_fix_route && \
+  HOLD_MODE=restore HOLD_ODB=$(TOP_ECO_RESULTS)/6_8_fix_routed.odb HOLD_OUT=$(TOP_ECO_RESULTS)/6_8_fix_restored.odb \
+    HOLD_DEF=$(TOP_ECO_RESULTS)/6_8_fix_grt.def openroad -python -exit -no_splash flow/common/hold_trunk.py && \
+  $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/route_fix_finish.tcl \
+    RUN_LOG_NAME_STEM=6_8_fix_finish ) > $(TOP_WORK)/fix_eco.log 2>&1; status=$$?; \
+cat $(TOP_WORK)/fix_eco.log; [ $$status -eq 0 ] && grep -q "^fix eco: written" $(TOP_WORK)/fix_eco.log && \
 $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/extract_final.tcl \
   RUN_LOG_NAME_STEM=6_9_extract && \
 $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/slew_vt_eco.tcl \

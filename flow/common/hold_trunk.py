@@ -1,43 +1,78 @@
-# The clock trunk held as special wiring for route_fix_route.tcl's detailed route. Each net under the trunk's rule
-# keeps its own wire and gains, as special wires, the same shapes (its segments and each via's metal and cut boxes),
-# and is marked special: the detailed router reads a special net's shapes as fixed, routes none of its pins and does
-# not check its connectivity, so it can neither move nor break the trunk. On top_r17 an ECO route without this
-# rerouted part of clock_trunk_west_net for two M6 minimum-area violations and left it open (DRT-0206).
-# route_fix_route.tcl takes the special wires off again after the route.
-#   openroad -python -exit flow/common/hold_trunk.py   (HOLD_ODB in, HOLD_OUT out, HOLD_RULE, default clock_trunk)
+# The clock trunk held as special wiring for route_fix_route.tcl's detailed route, and drawn again after it.
+# HOLD_MODE=hold: each net under the trunk's rule gains, as special wires, the shapes of its own wire (its segments
+# and each via's metal and cut boxes), loses its global-route guides (the router reads a guide of a net whose pins it
+# does not route as a fault, DRT-0218), and is marked special. The detailed router reads a special net's shapes as
+# fixed, routes none of its pins and does not check its connectivity, so it can neither move nor break the trunk: on
+# top_r17 an ECO route that saw the trunk as an ordinary net rerouted part of clock_trunk_west_net for two M6
+# minimum-area violations and left it open (DRT-0206).
+# HOLD_MODE=restore: the router drops a special net's own wire when it writes its result, so each held net loses its
+# special wires and gets its wiring again, statement by statement, from HOLD_DEF, the DEF written with the held
+# database's source.
+#   openroad -python -exit flow/common/hold_trunk.py   (HOLD_MODE, HOLD_ODB in, HOLD_OUT out, HOLD_DEF, HOLD_RULE)
 import os
 import sys
 
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_pads import wire_shapes  # noqa: E402
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "eco"))
+from spare_pads import read_routes, wire_shapes  # noqa: E402
+from eco_wires import Failure, replay  # noqa: E402
 
 
-def main():
-    rule_name = os.environ.get("HOLD_RULE", "clock_trunk")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, os.environ["HOLD_ODB"])
-    block = database.getChip().getBlock()
-    tech = database.getTech()
-    nets = [net for net in block.getNets()
-            if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == rule_name]
-    if not nets:
-        raise SystemExit("hold trunk: no net carries the rule %s" % rule_name)
+def hold(block, tech, nets):
     boxes = 0
     for net in nets:
         wire = net.getWire()
         if wire is None or net.isSpecial() or net.getSWires():
-            raise SystemExit("hold trunk: %s is not a routed net with a wire only" % net.getName())
+            raise Failure("%s is not a routed net with a wire only" % net.getName())
         shapes, vias = wire_shapes(wire)
         swire = odb.dbSWire.create(net, "FIXED")
         for layer_name, (x1, y1, x2, y2) in shapes:
-            layer = tech.findLayer(layer_name)
-            odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "STRIPE")
+            odb.dbSBox.create(swire, tech.findLayer(layer_name), x1, y1, x2, y2, "STRIPE")
             boxes += 1
+        net.clearGuides()
         net.setSpecial()
-    odb.write_db(database, os.environ["HOLD_OUT"])
     print("hold trunk: %d nets held as special wiring, %d boxes" % (len(nets), boxes))
 
 
-main()
+def restore(block, nets):
+    routes = read_routes(os.environ["HOLD_DEF"], {net.getName() for net in nets})
+    for net in nets:
+        name = net.getName()
+        if not net.isSpecial() or name not in routes:
+            raise Failure("%s is not a held net with wiring in %s" % (name, os.environ["HOLD_DEF"]))
+        for swire in list(net.getSWires()):
+            odb.dbSWire.destroy(swire)
+        net.clearSpecial()
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        replay(block, net, routes[name], [], block, allow_via12=True)
+    print("hold trunk: %d nets on their own wiring again" % len(nets))
+
+
+def main():
+    mode = os.environ.get("HOLD_MODE", "hold")
+    rule_name = os.environ.get("HOLD_RULE", "clock_trunk")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, os.environ["HOLD_ODB"])
+    block = database.getChip().getBlock()
+    nets = [net for net in block.getNets()
+            if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == rule_name]
+    if not nets:
+        raise Failure("no net carries the rule %s" % rule_name)
+    if mode == "hold":
+        hold(block, database.getTech(), nets)
+    elif mode == "restore":
+        restore(block, nets)
+    else:
+        raise Failure("unknown HOLD_MODE %s" % mode)
+    odb.write_db(database, os.environ["HOLD_OUT"])
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Failure as error:
+        print("HOLD FAIL: %s" % error, flush=True)
+        sys.exit(1)

@@ -10,7 +10,8 @@
 # - hold is repaired with ECO_HOLD_MARGIN and setup kept with ECO_SETUP_MARGIN.
 # Only new cells move in legalization. The nets of new and changed cells lose their wires and get new guides from an
 # incremental global route, and the database goes as 6_8_fix_grt.odb to hold_trunk.py, which holds the clock trunk
-# as special wiring, and to route_fix_route.tcl, whose detailed router routes them among the kept wires.
+# as special wiring, and to route_fix_route.tcl, whose detailed router routes them among the kept wires;
+# hold_trunk.py then draws the trunk's own wiring again and route_fix_finish.tcl completes the layout.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -192,4 +193,6 @@ foreach inst [$block getInsts] {
 puts "fix eco: $spare_nets spare output nets taken off with their pads"
 
 orfs_write_db $::env(RESULTS_DIR)/6_8_fix_grt.odb
+# the held trunk's wiring, which hold_trunk.py draws again after the route
+write_def $::env(RESULTS_DIR)/6_8_fix_grt.def
 puts "fix eco: edited"
