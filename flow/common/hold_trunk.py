@@ -7,7 +7,7 @@
 # minimum-area violations and left it open (DRT-0206).
 # HOLD_MODE=restore: the router drops a special net's own wire when it writes its result, so each held net loses its
 # special wires and gets its wiring again, statement by statement, from HOLD_DEF, the DEF written with the held
-# database's source.
+# database's source. Every trunk net must then join all its pins.
 #   openroad -python -exit flow/common/hold_trunk.py   (HOLD_MODE, HOLD_ODB in, HOLD_OUT out, HOLD_DEF, HOLD_RULE)
 import os
 import sys
@@ -17,12 +17,22 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "eco"))
 from spare_pads import read_routes, wire_shapes  # noqa: E402
-from eco_wires import Failure, replay  # noqa: E402
+from eco_wires import Failure, opens, replay  # noqa: E402
 
 
 def hold(block, tech, nets):
     boxes = 0
+    held = []
     for net in nets:
+        # A trunk net whose own wiring leaves a pin open is not held: it loses its wire, keeps its guides and is routed
+        # again under its rule (on top_r17 the repair round left clock_trunk_west/Y off clock_trunk_west_net, which
+        # sign-off's LVS found and the router did not report).
+        if net.getWire() is not None and not net.isSpecial() and opens(net):
+            print("hold trunk: %s leaves %s open, and is routed again" % (net.getName(), " ".join(opens(net))))
+            odb.dbWire.destroy(net.getWire())
+            continue
+        held.append(net)
+    for net in held:
         wire = net.getWire()
         if wire is None or net.isSpecial() or net.getSWires():
             raise Failure("%s is not a routed net with a wire only" % net.getName())
@@ -33,22 +43,31 @@ def hold(block, tech, nets):
             boxes += 1
         net.clearGuides()
         net.setSpecial()
-    print("hold trunk: %d nets held as special wiring, %d boxes" % (len(nets), boxes))
+    print("hold trunk: %d nets held as special wiring, %d boxes" % (len(held), boxes))
 
 
 def restore(block, nets):
     routes = read_routes(os.environ["HOLD_DEF"], {net.getName() for net in nets})
+    restored = 0
     for net in nets:
         name = net.getName()
-        if not net.isSpecial() or name not in routes:
-            raise Failure("%s is not a held net with wiring in %s" % (name, os.environ["HOLD_DEF"]))
+        if not net.isSpecial():
+            # a net that was routed again
+            if net.getWire() is None or opens(net):
+                raise Failure("%s, routed again, is not joined" % name)
+            continue
+        if name not in routes:
+            raise Failure("%s is a held net without wiring in %s" % (name, os.environ["HOLD_DEF"]))
         for swire in list(net.getSWires()):
             odb.dbSWire.destroy(swire)
         net.clearSpecial()
         if net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
         replay(block, net, routes[name], [], block, allow_via12=True)
-    print("hold trunk: %d nets on their own wiring again" % len(nets))
+        if opens(net):
+            raise Failure("%s leaves %s open" % (name, " ".join(opens(net))))
+        restored += 1
+    print("hold trunk: %d nets on their own wiring again, every trunk net joined" % restored)
 
 
 def main():
