@@ -38,13 +38,6 @@ set_input_delay {*}$csr -min 0 $csr_in
 set_output_delay {*}$csr -max 2000 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$csr -min 0 [get_ports {csr_ack csr_rdata*}]
 
-# scan_en reaches the scan flops and clock gates of both domains, so it has the same budget against csr_clk as well,
-# and the csr_clk flops take it from there: its core_clk launch is not a crossing into csr_clk, nor its csr_clk
-# launch one into core_clk.
-set_input_delay {*}$csr -max 2000 -add_delay [get_ports scan_en]
-set_input_delay {*}$csr -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks csr_clk]
-set_false_path -from [get_clocks csr_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 # The tester drives the two clock ports from separate channels, so the crossings keep their functional bound of one
 # core period. Chain 15 crosses through a lockup latch that holds its data for half a csr_clk period and needs no hold
 # check.
