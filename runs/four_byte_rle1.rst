@@ -19,7 +19,26 @@ top-flow           96.4 min    exit 0    setup -8.15 ps at the flow's final repo
 top-repair         71.2 min    exit 1    the final ECO stage left three slew misses
 =================  ==========  ========  ===================================================================
 
-Every stage after ``top-repair`` was skipped, so the top has no sign-off run and A1 of the top was not made.
+Every stage after ``top-repair`` was skipped. The stages below were then run by hand on the same build, each from
+its stamp or as its make target, at the commits named:
+
+=================  ==========  ========  ===================================================================
+Stage              Time        Result    Notes
+=================  ==========  ========  ===================================================================
+a1-lane            38.1 min    exit 0    at 4978939, with the overlap check; run ``a1_lane_r8b``
+lane-a1-signoff    23.1 min    PASS      ``SIGNOFF PASS bzd_lane_a1``, 29 checks, recorded
+a1-top-synth       1.6 min     exit 0
+top-final-eco      27.4 min    exit 0    at 1dbfb1e, after three failed attempts (below)
+top-views          2.7 min     exit 0
+scan-shift         49.7 min    exit 0    both levels, with the lane's broken netlists failing
+four-state         42.4 min    exit 0    netlists of both levels, with the bad inputs failing
+top-signoff        70.7 min    FAIL      ``top_r17``: parasitics, slack, routing, drc, lvs
+top-final-eco      1.8 min     exit 2    second pass at 50a7122: DRT-1011 at a held trunk pin
+slack only         2.2 min     FAIL      at 1ab5b57: every shift item passes, func setup -2.0 ps; reverted
+=================  ==========  ========  ===================================================================
+
+A1 of the top was started and stopped, so the A1 top, its sign-off, the layer XOR and the layout checks have not
+run on the current RTL.
 
 Lane
 ----
@@ -60,8 +79,17 @@ overlapped held net again with the touched ones. Run on this scratch database, t
 
     eco: M2 of u_ctl/_0452_ overlaps held u_ctl/_0047_ at (78583, 121536, 78611, 121554)
 
-The check took 3.6 minutes on the lane. ``make a1-lane`` with it was started at the end of the session and its result
-is not recorded here.
+The check took 3.6 minutes on the lane. ``make a1-lane`` at commit 4978939, on the same ``lane_r8`` build, ran for 38
+minutes (run ``a1_lane_r8b``). The check found the same overlap after the first scratch route, and the route stage ran
+again with ``u_ctl/_0047_`` among the routed nets::
+
+    eco: M2 of u_ctl/_0452_ overlaps held u_ctl/_0047_ at (78583, 121536, 78611, 121554)
+    ECO REROUTE: the routed wiring overlaps 1 held nets
+    eco: routed wiring overlaps no held net
+
+Its sign-off run (``lane-a1-signoff``, 23.1 minutes) gives ``SIGNOFF PASS bzd_lane_a1`` on 29 checks, ``frozen``
+included, recorded in ``runs/signoff.csv`` with the same figures as the failed run (setup +109.6 ps, hold +0.8 ps,
+42,017 timed endpoints).
 
 Top
 ---
@@ -73,5 +101,68 @@ of hold in the final stage's own session, and the Vt swaps left three pins over 
     Error: slew_vt_eco.tcl, 98 vt eco: 3 pins still over 304.0 ps: {g_lane[5].u_lane/load_seq[10]}
       {g_lane[2].u_lane/load_seq[10]} place9138/A
 
-The two lane pins are the load sequence bus to the two far lanes, which ``top_r16`` met. The top's closure on the new
-lane is the next work: the hold miss at FF, then these nets, which want buffering rather than a Vt swap.
+The two lane pins are the load sequence bus to the two far lanes, which ``top_r16`` met.
+
+The final ECO stage after make signoff
+--------------------------------------
+
+On the repair round's layout, the extraction gave the two lane pins 365.3 and 363.5 ps: ``net9095`` runs from a
+``BUFx6f`` at x 405 um about 150 um along the channel to both lane pins at x 523 um (43.4 fF of wire, 121 ps of wire
+delay), which no Vt swap serves. The hold misses were ``u_merge_end/accepted`` from ``m_axis_tready`` (-8.7 ps) and a
+lockup latch of lane 4's chain (-4.0 ps). Commits 3daecd2 to 50a7122 add a routed step to the final ECO stage
+(``flow/common/route_fix_eco.tcl``, ``hold_trunk.py``, ``route_fix_route.tcl`` and ``route_fix_finish.tcl``): a
+buffer halfway along each net whose input pins over the bound lie more than 40 um from their driver, hold repair on
+the routed extraction, and an incremental route of the changed nets among the kept wires. Three attempts before it
+failed and shaped it:
+
+- routing with the trunk as an ordinary net: the router rerouted part of ``clock_trunk_west_net`` for two M6
+  minimum-area violations and stopped on its connectivity (DRT-0206);
+- the untapered trunk held as special wiring: the router then saw its 0.032 um neighbours against the 0.16 um
+  wires, ripped them up and stopped on an untouched scan enable pin (DRT-1231);
+- the tapered trunk held: the route ended with no violation, but the router's write dropped the held nets' own
+  wires, so the trunk is now drawn again from the DEF written before the route.
+
+The stage that passed (run by hand with ``make top-final-eco`` at commit 1dbfb1e, 27.4 minutes) put 4 buffers on the
+far slew nets and 46 hold buffers, routed 236, 15 and 13 violations down to none, and drew 1,323 of the 1,326 spare
+output pads again (3 sites blocked, as in the repair round). The extraction in its own session then read setup
++19.8 ps, hold +10.0 ps and no pin over the 304 ps bound, so the Vt swaps changed nothing. ``make top-views``,
+``scan-shift`` and ``four-state`` ran from their stamps on it: the views were written, and the scan shift
+(16 chains, 54,950 flops at the top; 8 chains, 7,844 flops in the lane) and the four-state netlist runs passed, with
+their bad inputs failing.
+
+The top's sign-off run on this layout (``top_r17``, 70.7 minutes) fails, and wrote its figures to
+``runs/signoff.csv``::
+
+    FAIL  parasitics   0 of 3 items passed: clock_trunk_west_net has no or partial parasitics
+    FAIL  slack        29 of 33 items passed
+          setup/func/SS: -0.00199 ns, m_axis_tready to u_merge_end/u_stage.u_spare_gate.u_icg/ENA
+          setup/shift/SS: -1.8741 ns, scan_en to u_register_lockup.q$_DLATCH_N_/D; 51 of 24455 endpoints
+    FAIL  routing      opens: clock_trunk_west_net (clock_trunk_west/Y does not reach clock_lane_0_north/A)
+                       rules: openroad exited with 1: DRT-1011, no access point for clock_trunk_spine_1/A
+    FAIL  drc          V1.S.2: 2 markers, at (361.13, 100.88) and (162.07, 207.46) um
+    FAIL  lvs          opens: clock_trunk_west_net
+
+- The open trunk net comes from the repair round: ``clock_trunk_west/Y`` is already off its net's wiring in the
+  round's ``6_1_fill.odb``, where the clock net kept its wires (``ECO_KEEP_CLOCK_WIRES``), and no router reported it.
+  Commit 50a7122 makes ``hold_trunk.py`` route such a net again rather than hold it. A second pass of the stage on
+  this layout stopped at once on the same DRT-1011 at ``clock_trunk_spine_1/A``, an input of a held trunk net, so
+  the held trunk's own pins need their access kept through the ECO route; this is open.
+- The shift misses are the constraint's: ``scan_en`` is declared on ``core_clk`` only, so its paths to the 51
+  ``csr_clk`` scan flops and the register lockup fall under the one-period bound between the clocks (1.176 ns with
+  ``-ignore_clock_latency``), which its 2.0 ns input budget alone exceeds. Commit 1ab5b57 gave it its budget against
+  ``csr_clk`` too and made its launch on one clock into the other's flops a false path: ``signoff run --only
+  slack`` on the same layout then passed every shift item (worst shift setup +0.549 ns at SS, ``scan_en``'s worst
+  setup +2.591 ns at SS, worst hold +10.0 ps at FF), but sign-off's early run failed its ``constrained`` check (a
+  crossing with no bound), and a bound of the shift period in its place failed the ``sdc`` check's limit of 1.176 ns
+  for ``set_max_delay``. Commit 1ab5b57 was reverted, so the shift SDC is that of the sign-off run, and this miss
+  is open: with separate tester channels for the two clocks and their one-period bound, ``scan_en``'s 20% budget
+  cannot be met at the ``csr_clk`` flops.
+- The func setup miss of -2.0 ps is a clock gate's enable from ``m_axis_tready``, which the flow's timing does not
+  check (the enables of clock gates are timed by sign-off only).
+- The two V1.S.2 markers (V1 corner spacing) are new against ``top_r16`` and have not been traced to a net.
+
+``top_r17_routed.png`` is this final layout, drawn by ``scripts/layout_picture.tcl`` (lanes blue, flops orange,
+other logic green, spares red, filler grey).
+
+A1 of the top was started on this layout and stopped, since its A0 fails sign-off; the A1 top, its sign-off, the
+layer XOR and the layout checks have not run on the current RTL.

@@ -51,7 +51,8 @@ top_r16                    6565a47       GDS             +24.4 ps     0         
 a1_top_r16                 6565a47+A1    GDS             +6.7 ps      0          +7.9 ps     -         0           5,978 um2
 lane_r8                    5ba646d       GDS             +109.6 ps    0          +0.8 ps     0         0           6,507 um2
 a1_lane_r8                 5ba646d+A1    GDS             +109.6 ps    0          +0.8 ps     -         1 short     6,507 um2
-top_r17                    5ba646d       repair round    +19.8 ps     -          -8.7 ps     -         -           -
+a1_lane_r8b                5ba646d+A1    GDS             +109.6 ps    0          +0.8 ps     -         0           6,507 um2
+top_r17                    5ba646d       GDS             -1,874 ps    -85.0 ns   +10.0 ps    0         3 faults    6,048 um2
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -100,5 +101,9 @@ The RTL column gives the commit whose RTL the run used. ``pre-913332d`` is the l
 first committed; it differs from that commit in the lane partition's port wiring and the front's oversize rule.
 
 ``lane_r8``, ``a1_lane_r8`` and ``top_r17`` are the runs of ``make signoff`` at commit 5ba646d, the RTL with the
-four-byte RLE1 and the idle fix, recorded in ``four_byte_rle1``. ``top_r17``'s figures are those of the final ECO
-stage's session on the repaired layout, which stopped on three slew misses.
+four-byte RLE1 and the idle fix, recorded in ``four_byte_rle1``; ``a1_lane_r8b`` is A1 made again on ``lane_r8``
+with the ECO wiring's overlap check. ``top_r17`` is that run's top after the final ECO stage of commit 1dbfb1e, run
+by hand: its setup and hold are its sign-off run's (setup in the shift mode, ``scan_en`` into ``csr_clk`` flops;
+-2.0 ps in the functional mode), and its DRC
+column counts the sign-off run's faults: one open trunk net, a routing check stopped by a pin without access, and
+two V1 spacing markers.

@@ -27,20 +27,20 @@ bzd_lane_a1,timed_endpoints,42017
 bzd_lane_a1,wire_length_um,270289
 bzd_top,bench_egress_bytes_per_kcycle,2531
 bzd_top,bench_lanes,6
-bzd_top,cell_area_um2,5977.89
+bzd_top,cell_area_um2,6048.35
 bzd_top,core_area_um2,188220
 bzd_top,die_area_um2,190214
 bzd_top,egress_bytes_per_kcycle_per_lane,421.833
-bzd_top,excepted_endpoints,296
-bzd_top,exceptions,17
-bzd_top,hold_slack_ns,0.007881
+bzd_top,excepted_endpoints,398
+bzd_top,exceptions,16
+bzd_top,hold_slack_ns,0.010009
 bzd_top,max_delays_ns,1.176
 bzd_top,period_ns,1.176
-bzd_top,power_mw,385.539
-bzd_top,setup_slack_ns,0.024368
-bzd_top,synth_cells,29964
-bzd_top,timed_endpoints,33761
-bzd_top,wire_length_um,610026
+bzd_top,power_mw,383.07
+bzd_top,setup_slack_ns,-1.87415
+bzd_top,synth_cells,30012
+bzd_top,timed_endpoints,41711
+bzd_top,wire_length_um,619955
 bzd_top_a1,bench_egress_bytes_per_kcycle,2533
 bzd_top_a1,bench_lanes,6
 bzd_top_a1,cell_area_um2,5977.89
