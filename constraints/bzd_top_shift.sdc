@@ -38,15 +38,18 @@ set_input_delay {*}$csr -min 0 $csr_in
 set_output_delay {*}$csr -max 2000 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$csr -min 0 [get_ports {csr_ack csr_rdata*}]
 
-# The tester drives the two clock ports from separate channels, so the crossings keep their functional bound of one
-# core period. Chain 15 crosses through a lockup latch that holds its data for half a csr_clk period and needs no hold
-# check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks csr_clk]
-# no fixed phase between the clocks, as in functional mode
+# scan_en reaches the scan flops and clock gates of both domains, so it has its budget against csr_clk as well.
+set_input_delay {*}$csr -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$csr -min 0 -add_delay [get_ports scan_en]
+
+# The tester drives both clock ports at the shift period from one timing set, so setup between the domains is
+# timed at that period, scan_en's included. Their edges are not aligned to a hold margin, so hold is not checked
+# between them: while scan_en shifts no flop takes its D input (a capture across the domains is for the pattern
+# generator to mask), chain 15 passes from the register domain to the core through a lockup latch that holds its
+# data for half a csr_clk period, and scan_en's hold at each domain's flops is checked against that domain's own
+# clock above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks csr_clk]
-# crossings into the core domain, chain 15 among them
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks core_clk]
-# no fixed phase, as above
+# the other direction, as above
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks core_clk]
 
 # the tester holds both resets inactive while the chains shift

@@ -148,7 +148,11 @@ consumer's reorder depth is 16 blocks in both revisions.
 Test
 ----
 
-In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at up to 100 MHz. The macro has 16 scan
+In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at up to 100 MHz, driven from one timing
+set of the tester, so that setup between the two domains, ``scan_en``'s included, is timed at the shift period. Hold
+between the domains is not checked: their edges are not aligned to a hold margin, no flop takes its D input while the
+chains shift, so a capture that crosses the domains is one for the pattern generator to mask, and ``scan_en``'s hold
+is checked at each domain's flops against that domain's clock. The macro has 16 scan
 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain 15 starts in the register domain and crosses into the core
 domain through a lockup latch, and every chain passes a lockup latch wherever it moves from one lane to the next or
 from a lane to the top's own flops.
