@@ -92,7 +92,17 @@ ci-floorplan: ci-lane-place
 	$(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb
 
 # levels to GDS
-lane_flow = $(ORFS_LANE) NUM_CORES=$(LANE_THREADS) finish
+# After the flow, a routed VIA12 too near a cut that a cell pin holds itself is slid clear of it
+# (flow/common/v1_clear.py), the DEF and GDS are written again, and the own check reads the whole GDS.
+define lane_flow
+$(ORFS_LANE) NUM_CORES=$(LANE_THREADS) finish && \
+V1_ODB=$(LANE_RESULTS)/6_final.odb V1_DEF=$(LANE_RESULTS)/6_final.def V1_OUT=$(LANE_RESULTS)/6_final.odb \
+  openroad -python -exit -no_splash flow/common/v1_clear.py && \
+V1_OUT=$(LANE_RESULTS)/6_final.odb V1_DEF_OUT=$(LANE_RESULTS)/6_final.def SCRIPTS_DIR=$(FLOW_HOME)/scripts \
+  openroad -exit -no_splash flow/common/v1_write_def.tcl && \
+$(ORFS_LANE) NUM_CORES=$(LANE_THREADS) do-gds && \
+$(PYTHON_EXE) scripts/v1_cut_check.py $(LANE_RESULTS)/6_final.gds
+endef
 
 lane:
 	$(lane_flow)
@@ -136,14 +146,15 @@ TOP_FINAL_FILES = odb gds v spef sdc def
 define top_repair
 mkdir -p $(TOP_ECO_RESULTS) && \
 for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/ || exit 1; done && \
-for suffix in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/eco_in.$$suffix || exit 1; done && \
+for suffix in odb sdc spef def; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/eco_in.$$suffix || exit 1; done && \
 $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl \
   RUN_LOG_NAME_STEM=5_0_eco && \
 $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco $(TOP_ECO_STEPS) && \
 for suffix in $(TOP_FINAL_FILES); do cp $(TOP_ECO_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/ || exit 1; done
 endef
 
-# The final ECO stage on the repaired layout: the trunk's M6 and M7 wires at the default width
+# The final ECO stage on the repaired layout: a trunk net that the repair round's route left open drawn again from
+# the repair round's input, the trunk's M6 and M7 wires at the default width
 # (flow/bzd_top/trunk_taper.py, since the router spaces other nets from its wide wires as from narrow ones), the last
 # far slew misses and hold misses mended by new cells routed among the kept wires, with the tapered trunk held as
 # fixed wiring (flow/common/route_fix_eco.tcl, hold_trunk.py, route_fix_route.tcl and route_fix_finish.tcl), the layout extracted again,
@@ -153,6 +164,7 @@ define top_final_eco
 mkdir -p $(TOP_ECO_RESULTS) && \
 for suffix in odb sdc spef def v; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/6_final.$$suffix || exit 1; done && \
 TAPER_ODB=$(TOP_ECO_RESULTS)/6_final.odb TAPER_DEF=$(TOP_ECO_RESULTS)/6_final.def TAPER_OUT=$(TOP_ECO_RESULTS)/6_final.odb \
+  TAPER_REFERENCE_DEF=$(TOP_ECO_RESULTS)/eco_in.def \
   openroad -python -exit -no_splash flow/bzd_top/trunk_taper.py > $(TOP_WORK)/trunk_taper.log 2>&1; status=$$?; \
 cat $(TOP_WORK)/trunk_taper.log; [ $$status -eq 0 ] && grep -q "^trunk taper: [0-9]* nets" $(TOP_WORK)/trunk_taper.log && \
 ( $(ORFS_TOP) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/route_fix_eco.tcl \

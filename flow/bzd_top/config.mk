@@ -180,6 +180,10 @@ export ECO_KEEP_CLOCK_WIRES = 1
 # the specification's slew limit at SS in ps, and the margin in % kept below it
 export ECO_VT_SLEW_LIMIT = 320
 export ECO_VT_SLEW_MARGIN = 5
+# setup near the limit at the final ECO: margin (ps) and the most endpoints that it may mend (slew_vt_eco.tcl)
+export ECO_VT_SETUP_MARGIN = 25
+export ECO_VT_SETUP_MAX = 200
+export ECO_VT_PORT_MARGIN = 50
 # The final ECO stage first buffers nets whose pins over the slew limit less that margin lie farther than this from
 # their driver, in um (route_fix_eco.tcl), with this cell halfway along
 export ECO_FIX_SPAN = 40

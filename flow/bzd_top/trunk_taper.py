@@ -5,7 +5,13 @@
 # did not. The extraction reads every width of these layers at the minimum width's resistance (12 ohm per um), so
 # the narrower wire costs no resistance there, and a neighbour one track off then stands 0.096 um clear. The trunk
 # nets keep their rule, whose spacing global routing still reserves.
-#   openroad -python -exit flow/bzd_top/trunk_taper.py   (TAPER_ODB, TAPER_DEF, TAPER_OUT, TAPER_RULE, TAPER_LAYERS)
+# A trunk net that the repair round's detailed route left open takes its wiring from TAPER_REFERENCE_DEF, the DEF
+# of the layout that the repair round started from, where the route kept the trunk: on top_r17 that route moved a
+# jog of clock_trunk_west_net, dropped an M6 piece, and left clock_trunk_west/Y off the net, which no router
+# reported. Its wiring is only taken back where no other net's shape on a layer comes nearer to it than the layer's
+# minimum spacing, and the net must then join all its pins.
+#   openroad -python -exit flow/bzd_top/trunk_taper.py   (TAPER_ODB, TAPER_DEF, TAPER_OUT, TAPER_RULE, TAPER_LAYERS,
+#                                                          TAPER_REFERENCE_DEF)
 import os
 import re
 import sys
@@ -14,8 +20,8 @@ import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "eco"))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
-from spare_pads import read_routes  # noqa: E402
-from eco_wires import Failure, replay  # noqa: E402
+from spare_pads import read_routes, wire_shapes  # noqa: E402
+from eco_wires import Failure, opens, replay  # noqa: E402
 
 
 # A statement may change layers through its vias (VIA56 from M5 to M6, say), and its rule holds on all of them, so
@@ -50,6 +56,32 @@ def taper(statement, layers):
     return words, True
 
 
+# other nets' shapes on a layer nearer than its minimum spacing to the mended net's shapes
+def crowding(block, mended):
+    tech = block.getTech()
+    own = {}
+    for net in mended:
+        for layer, rect in wire_shapes(net.getWire())[0]:
+            own.setdefault(layer, []).append((net.getName(), rect))
+    found = []
+    for other in block.getNets():
+        if other in mended:
+            continue
+        shapes = list(wire_shapes(other.getWire())[0]) if other.getWire() is not None else []
+        for swire in other.getSWires():
+            for item in swire.getWires():
+                if not item.isVia():
+                    shapes.append((item.getTechLayer().getName(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
+        for layer, (x1, y1, x2, y2) in shapes:
+            if layer not in own:
+                continue
+            space = tech.findLayer(layer).getSpacing()
+            for name, (a1, b1, a2, b2) in own[layer]:
+                if x1 < a2 + space and a1 < x2 + space and y1 < b2 + space and b1 < y2 + space:
+                    found.append("%s near %s on %s at (%d %d %d %d)" % (other.getName(), name, layer, x1, y1, x2, y2))
+    return found
+
+
 def main():
     rule_name = os.environ.get("TAPER_RULE", "clock_trunk")
     layers = set(os.environ.get("TAPER_LAYERS", "M6 M7").split())
@@ -61,6 +93,17 @@ def main():
     if not nets:
         raise Failure("no net carries the rule %s" % rule_name)
     routes = read_routes(os.environ["TAPER_DEF"], {net.getName() for net in nets})
+    mended = [net for net in nets if net.getWire() is not None and opens(net)]
+    if mended:
+        if not os.environ.get("TAPER_REFERENCE_DEF"):
+            raise Failure("%s open, and no reference wiring" % " ".join(net.getName() for net in mended))
+        reference = read_routes(os.environ["TAPER_REFERENCE_DEF"], {net.getName() for net in mended})
+        for net in mended:
+            if net.getName() not in reference:
+                raise Failure("%s is open and has no wiring in %s" % (net.getName(), os.environ["TAPER_REFERENCE_DEF"]))
+            print("trunk taper: %s leaves %s open, and takes its wiring from %s" % (
+                net.getName(), " ".join(opens(net)), os.environ["TAPER_REFERENCE_DEF"]))
+            routes[net.getName()] = reference[net.getName()]
     changed = 0
     for net in nets:
         name = net.getName()
@@ -77,6 +120,14 @@ def main():
         replay(block, net, statements, [], block, allow_via12=True)
         changed += count
         print("trunk taper: %s, %d of %d paths to the default width" % (name, count, len(statements)))
+    for net in nets:
+        if opens(net):
+            raise Failure("%s leaves %s open" % (net.getName(), " ".join(opens(net))))
+    if mended:
+        crowded = crowding(block, mended)
+        if crowded:
+            raise Failure("the mended trunk wiring is crowded: %s" % "; ".join(crowded[:20]))
+        print("trunk taper: %d mended nets clear of every other net" % len(mended))
     odb.write_db(database, os.environ["TAPER_OUT"])
     print("trunk taper: %d nets, %d paths on %s at the default width" % (len(nets), changed,
                                                                         " ".join(sorted(layers))))

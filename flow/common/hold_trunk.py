@@ -8,6 +8,10 @@
 # HOLD_MODE=restore: the router drops a special net's own wire when it writes its result, so each held net loses its
 # special wires and gets its wiring again, statement by statement, from HOLD_DEF, the DEF written with the held
 # database's source. Every trunk net must then join all its pins.
+# In both modes the held nets' cell pins lose their preferred access points: the router replaces the database's
+# access points when it writes, and leaves a held pin pointing at a stale one. On top_r17 that stale point stopped
+# sign-off's routing check and the next detailed route at clock_trunk_spine_1/A (DRT-1011); a pin without one gets
+# its access from the router's own pin access.
 #   openroad -python -exit flow/common/hold_trunk.py   (HOLD_MODE, HOLD_ODB in, HOLD_OUT out, HOLD_DEF, HOLD_RULE)
 import os
 import sys
@@ -18,6 +22,16 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "eco"))
 from spare_pads import read_routes, wire_shapes  # noqa: E402
 from eco_wires import Failure, opens, replay  # noqa: E402
+
+
+def clear_access(nets):
+    cleared = 0
+    for net in nets:
+        for iterm in net.getITerms():
+            if not iterm.getInst().getMaster().isBlock() and iterm.getPrefAccessPoints():
+                iterm.clearPrefAccessPoints()
+                cleared += 1
+    return cleared
 
 
 def hold(block, tech, nets):
@@ -43,7 +57,9 @@ def hold(block, tech, nets):
             boxes += 1
         net.clearGuides()
         net.setSpecial()
-    print("hold trunk: %d nets held as special wiring, %d boxes" % (len(held), boxes))
+    cleared = clear_access(held)
+    print("hold trunk: %d nets held as special wiring, %d boxes, %d pins without access points" % (len(held), boxes,
+                                                                                             cleared))
 
 
 def restore(block, nets):
@@ -67,7 +83,13 @@ def restore(block, nets):
         if opens(net):
             raise Failure("%s leaves %s open" % (name, " ".join(opens(net))))
         restored += 1
-    print("hold trunk: %d nets on their own wiring again, every trunk net joined" % restored)
+    cleared = clear_access([net for net in nets])
+    for net in nets:
+        for iterm in net.getITerms():
+            if not iterm.getInst().getMaster().isBlock() and iterm.getPrefAccessPoints():
+                raise Failure("%s/%s keeps an access point" % (iterm.getInst().getName(), iterm.getMTerm().getName()))
+    print("hold trunk: %d nets on their own wiring again, every trunk net joined, %d pins without access points"
+          % (restored, cleared))
 
 
 def main():

@@ -81,6 +81,71 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+# Setup near the limit, mended the same way: sign-off's own extraction and port budgets read some paths worse than
+# this session (top_r17: m_axis_tready to a clock gate's enable at -2.0 ps there, +38.9 ps here).
+# With ECO_VT_SETUP_MARGIN (ps), each endpoint under it at the slow corner has the logic cells of its worst path
+# taken to SLVT, the hold buffers and registers aside; hold must stay at or above 0.
+# the logic cells of each end's worst path to SLVT; the path ends of one search are read before the next search
+proc setup_swaps {ends} {
+  global swapped
+  set count 0
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {[string match hold* [$inst getName]] || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavor] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $base]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      set endpoint [get_full_name [get_property $end endpoint]]
+      $inst swapMaster $faster
+      dict set swapped [$inst getName] [list $master ${base}_ASAP7_75t_SL setup]
+      puts "vt eco: [$inst getName] from $master to ${base}_ASAP7_75t_SL for setup at $endpoint"
+      incr count
+    }
+  }
+  return $count
+}
+
+if {[env_var_exists_and_non_empty ECO_VT_SETUP_MARGIN]} {
+  set margin $::env(ECO_VT_SETUP_MARGIN)
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  puts "vt eco: [llength $ends] endpoints under $margin ps of setup slack at the slow corner"
+  if {[llength $ends] > $::env(ECO_VT_SETUP_MAX)} {
+    error "vt eco: [llength $ends] endpoints under the setup margin, more than $::env(ECO_VT_SETUP_MAX)"
+  }
+  set setup_swaps [setup_swaps $ends]
+  # Paths from input ports under ECO_VT_PORT_MARGIN as well: sign-off sets the port budgets against its own mean
+  # register arrival, which on top_r17 lay 41 ps after this session's at SS.
+  if {[env_var_exists_and_non_empty ECO_VT_PORT_MARGIN]} {
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+      -from [all_inputs -no_clocks] -slack_max $::env(ECO_VT_PORT_MARGIN)]
+    puts "vt eco: [llength $ends] endpoints of input ports under $::env(ECO_VT_PORT_MARGIN) ps at the slow corner"
+    if {[llength $ends] > $::env(ECO_VT_SETUP_MAX)} {
+      error "vt eco: [llength $ends] endpoints under the port margin, more than $::env(ECO_VT_SETUP_MAX)"
+    }
+    incr setup_swaps [setup_swaps $ends]
+  }
+  with_output_to_variable hold_text { report_worst_slack -min -digits 2 }
+  if {![regexp {worst slack min (-?[0-9.]+)} $hold_text -> hold_slack]} {
+    error "vt eco: no hold slack read: $hold_text"
+  }
+  if {$hold_slack < 0} {
+    error "vt eco: hold is $hold_slack ps after $setup_swaps setup swaps"
+  }
+  puts "vt eco: $setup_swaps cells swapped for setup, hold $hold_slack ps"
+}
 set left_pins {}
 foreach miss [slew_misses] {
   lassign $miss name slew
