@@ -56,6 +56,18 @@ def taper(statement, layers):
     return words, True
 
 
+# whether a RECT patch overlaps another shape of its net on its layer
+def patch_touches(net, statement):
+    x, y = int(statement[statement.index("(") + 1]), int(statement[statement.index("(") + 2])
+    rect = [int(value) for value in statement[statement.index("RECT") + 2:statement.index("RECT") + 6]]
+    box = (x + rect[0], y + rect[1], x + rect[2], y + rect[3])
+    for layer, (x1, y1, x2, y2) in wire_shapes(net.getWire())[0]:
+        if layer == statement[0] and (x1, y1, x2, y2) != box and x1 <= box[2] and box[0] <= x2 and y1 <= box[3] and \
+                box[1] <= y2:
+            return True
+    return False
+
+
 # other nets' shapes on a layer nearer than its minimum spacing to the mended net's shapes
 def crowding(block, mended):
     tech = block.getTech()
@@ -118,6 +130,16 @@ def main():
         odb.dbWire.destroy(net.getWire())
         # A0's own wiring, whose VIA12s at the buffer pins stay
         replay(block, net, statements, [], block, allow_via12=True)
+        # A router's patch on a tapered layer that lengthened a wide wire's end stands apart from the narrower wire
+        # (top_r17: a 5 nm M6 RECT of clock_trunk_west_net, which broke Min_Width and Min_Area), and goes.
+        apart = [statement for statement in statements if statement[0] in layers and "RECT" in statement and
+                 not patch_touches(net, statement)]
+        if apart:
+            statements = [statement for statement in statements if statement not in apart]
+            odb.dbWire.destroy(net.getWire())
+            replay(block, net, statements, [], block, allow_via12=True)
+            print("trunk taper: %s, %d patches on %s apart from the tapered wiring dropped" % (
+                name, len(apart), " ".join(sorted(layers))))
         changed += count
         print("trunk taper: %s, %d of %d paths to the default width" % (name, count, len(statements)))
     for net in nets:
