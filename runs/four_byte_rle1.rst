@@ -166,3 +166,84 @@ other logic green, spares red, filler grey).
 
 A1 of the top was started on this layout and stopped, since its A0 fails sign-off; the A1 top, its sign-off, the
 layer XOR and the layout checks have not run on the current RTL.
+
+Second final layout of the top: ``top_r17b``
+--------------------------------------------
+
+The causes of ``top_r17``'s faults, read on its databases and GDS:
+
+- The open trunk net: the repair round's detailed route (``do-5_2_route``) rerouted part of
+  ``clock_trunk_west_net``, whose wires it was to keep. Against the round's ``5_1_grt.odb`` it moved the M7 jog at
+  x 157.52 um to x 157.84 um, took the M6 trunk down to M4 around x 154.0 um, and dropped the upper M6 piece from the
+  old jog to x 158.49 um, so that ``clock_trunk_west/Y`` no longer reached the net's loads. The round's input
+  (``eco_in``) holds the whole net.
+- DRT-1011: after the ECO route, the preferred access points of the held trunk's cell pins pointed at access points
+  that the router had replaced when it wrote its result (``clock_trunk_spine_1/A`` at an M6 point of another pin).
+  Sign-off's routing check and any later detailed route stop on such a pin.
+- The two V1.S.2 markers are one spot of the lane, seen in two of its six instances: a routed ``VIA12`` of
+  ``clock_delay_3_net`` on the ``CLK`` pin of ``u_front.u_huffman/u_current_gate.u_icg`` (``ICGx5p33DC``) stands
+  18.4 nm corner to corner from the V1 that the pin holds itself, where the rule asks 23 nm. The lane's own sign-off
+  ran its deck on 54 of the lane's 266 windows and did not draw that one. The project's own check
+  ``scripts/v1_cut_check.py``, run on the whole GDS, finds this one pair in the lane (A0 and A1) and none in the top's
+  own routing.
+- The -2.0 ps clock gate enable: the flow's session sets the port budget against a mean register arrival 41 ps
+  earlier at SS than sign-off's (reference pins 448.7 ps and 489.5 ps), so it read that path at +38.9 ps.
+
+Mends (commits f3c49e8 and 268fe11): ``trunk_taper.py`` draws a trunk net that the repair round left open again from
+the round's input DEF, if no other net comes within the layer's spacing of it, and drops a RECT patch on M6 or M7
+that no longer touches the tapered wire; ``hold_trunk.py`` clears the held pins' preferred access points;
+``slew_vt_eco.tcl`` takes the logic of each path under 25 ps of setup, and of each port path under 50 ps, to SLVT
+while hold stays at or above 0; ``v1_clear.py`` slides a routed ``VIA12`` too near a pin's own V1 by 18 nm along its
+M2 wire after the lane's flow, and ``v1_cut_check.py`` then reads the lane's whole GDS. The check failed on
+``lane_r8``'s GDS before the slide and passes after. The shift SDC of commit 4ab8864 times ``scan_en`` at the top
+(see ``signoff/pending`` of commit e885af0 for the miss it replaces).
+
+Stages run by hand on the same build:
+
+=================  ==========  ========  ===================================================================
+Stage              Time        Result    Notes
+=================  ==========  ========  ===================================================================
+lane V1 slide      1 min       exit 0    ``v1_clear.py`` on ``lane_r8``'s final database: one ``VIA12``
+                                         moved; DEF and GDS written again (``lane_r8v``)
+lane-views         1.7 min     exit 0
+lane-signoff       24.6 min    PASS      ``SIGNOFF PASS bzd_lane``, 28 checks, recorded
+a1-lane            about 40    exit 0    on ``lane_r8v`` (``a1_lane_r8v``); its make was stopped while it
+                   min                   ran, so its stamp was written by hand once all its results were
+lane-a1-signoff    24.4 min    PASS      ``SIGNOFF PASS bzd_lane_a1``, 29 checks, recorded
+top final ECO      28.5 min    exit 0    ``make top-final-eco`` at f3c49e8, on the repair round's output
+                                         made final again (``do-6_report``)
+top-signoff        stopped     FAIL      routing: a 5 nm M6 patch of the mended trunk net (Min_Width,
+                                         Min_Area); every check that had ended before it passed
+trunk taper        1 min       exit 0    ``trunk_taper.py`` of 268fe11 run again on the final layout: that
+                                         one patch dropped; DEF and GDS written again (``top_r17b``)
+=================  ==========  ========  ===================================================================
+
+In the final ECO stage the taper drew ``clock_trunk_west_net`` again from the repair round's input and found it clear
+of every other net; the routed step then put 4 buffers on far slew nets and 46 hold buffers (42 endpoints), routed
+236, 15 and 13 violations down to none with the tapered trunk held, drew every trunk net again joined, and drew
+1,323 of the 1,326 spare output pads (3 sites blocked, as before). The extraction read setup -0.6 ps and hold
++6.8 ps; the Vt step found 2 endpoints under 25 ps and 2 port endpoints under 50 ps and took 20 cells to SLVT on
+their paths (among them the clock gate's enable path from ``m_axis_tready``), which read setup +45.7 ps and hold
++6.8 ps. ``top_r17b_routed.png`` is this layout, drawn by ``scripts/layout_picture.tcl``.
+
+Then, on ``top_r17b``:
+
+=================  ==========  ========  ===================================================================
+Stage              Time        Result    Notes
+=================  ==========  ========  ===================================================================
+top-signoff        65.6 min    PASS      ``SIGNOFF PASS bzd_top``, 29 checks, recorded
+a1-top             34.5 min    exit 0    on ``top_r17b`` (``a1_top_r17b``), 30 spare gates, no routing
+                                         violation
+a1-xor             9.7 min     exit 0    20 layers below V1 equal at both levels
+top-a1-signoff     39.3 min    PASS      ``SIGNOFF PASS bzd_top_a1``, 30 checks, ``frozen`` included, recorded
+layout-checks      37.7 min    exit 0    ``make layout-checks`` on ``lane_r8v`` and ``top_r17b``
+=================  ==========  ========  ===================================================================
+
+``top_r17b``'s sign-off: setup +45.7 ps at SS, hold +10.0 ps at FF, and in the shift mode ``scan_en``'s worst setup
++2.042 ns at SS (to the register lockup latch), every shift hold item met; DRC on 385 of the 1,922 windows with no
+marker judged, routing and LVS clean. The layout checks read SLVT shares of 17.8% (lane) and 19.7% (top), the flat
+insertion at 532.5 ps and the latest lane clock pin at 287.6 ps at SS, and flat setup +45.7 ps in the functional
+mode at SS. The first A1 sign-off run on it was stopped, since ``build/a1`` still held constraints copied before
+commit 4ab8864 (it failed ``scan_en`` in the shift mode as ``top_r17`` had); ``make a1-sources`` was run again and
+the run started again: setup +13.6 ps at SS, hold +9.8 ps at FF, ``scan_en``'s shift setup +2.042 ns. The scan shift and four-state netlist runs were last run on ``top_r17``'s first final layout,
+not on ``top_r17b``.

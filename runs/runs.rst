@@ -53,6 +53,10 @@ lane_r8                    5ba646d       GDS             +109.6 ps    0         
 a1_lane_r8                 5ba646d+A1    GDS             +109.6 ps    0          +0.8 ps     -         1 short     6,507 um2
 a1_lane_r8b                5ba646d+A1    GDS             +109.6 ps    0          +0.8 ps     -         0           6,507 um2
 top_r17                    5ba646d       GDS             -1,874 ps    -85.0 ns   +10.0 ps    0         3 faults    6,048 um2
+lane_r8v                   5ba646d       GDS             +109.6 ps    0          +0.8 ps     0         0           6,507 um2
+a1_lane_r8v                5ba646d+A1    GDS             +109.6 ps    0          +0.8 ps     -         0           6,507 um2
+top_r17b                   5ba646d       GDS             +45.7 ps     0          +10.0 ps    0         0           6,048 um2
+a1_top_r17b                5ba646d+A1    GDS             +13.6 ps     0          +9.8 ps     -         0           6,048 um2
 =========================  ============  ==============  ===========  =========  ==========  ========  ==========  ===========
 
 The runs from the frozen RTL are recorded in ``lane_frozen_route`` (the lane's stock and designed trees, its new
@@ -107,3 +111,7 @@ by hand: its setup and hold are its sign-off run's (setup in the shift mode, ``s
 -2.0 ps in the functional mode), and its DRC
 column counts the sign-off run's faults: one open trunk net, a routing check stopped by a pin without access, and
 two V1 spacing markers.
+``lane_r8v`` is ``lane_r8`` with one ``VIA12`` slid 18 nm clear of a pin's own V1 (``v1_clear.py``), and
+``a1_lane_r8v`` A1 made again on it; ``top_r17b`` is the top's final ECO stage of commit f3c49e8 run again on the
+repair round's output, with ``trunk_taper.py`` of commit 268fe11 run again on its result, and ``a1_top_r17b`` A1
+made on it. Their setup and hold are their sign-off runs'.
