@@ -680,6 +680,30 @@ def top_workload():
     check(len(blocks_of(groups)) == 42 and streams_of(groups) == [0, 0], "top_workload")
 
 
+# bits in the last 64-bit load word of a load of this many bits
+def last_word_fill(loaded):
+    return (loaded - 1) % 64 + 1
+
+
+# one stream without an end-of-stream mark: a good block and extra zero bits, then the end of the packet, which closes
+# the block's load. The block is padded so that the load's last word holds fill bits and the packet ends on a byte
+def packet_end_stream(rng, fill, extra):
+    block = small_block(rng)
+    start = 32 + 48
+    base = len(block.bits())
+    for total in range(base, base + 1024):
+        loaded = total + extra
+        if (start + loaded) % 8 or last_word_fill(loaded) != fill:
+            continue
+        try:
+            block.pad_to(total)
+        except writer.WriterError:
+            continue
+        good(block)
+        return bits_to_bytes(writer.stream_bits([block], end=False) + "0" * extra)
+    raise CaseError("cannot close a load with %d bits in its last word" % fill)
+
+
 def top_errors():
     rng = random.Random(202)
     packets = []
@@ -733,10 +757,23 @@ def top_errors():
     good(tail)
     packets.append(bits_to_bytes(writer.stream_bits([head, tail], end=False)))
     codes += [0, 0]
+    fills = [last_word_fill(len(tail.bits()))]
+
+    # the last load word of a block closed by the end of its packet holds 1 to 64 bits. Two packets end on the last
+    # bit of a good block whose last load word holds 40 and 64 bits, and one ends 12 bits after a good block with 48
+    # bits in its last load word, so that a count of the last word's bits that drops its upper half shows as code 10
+    for fill, extra in ((40, 0), (64, 0), (48, 12)):
+        packets.append(packet_end_stream(rng, fill, extra))
+        fills.append(fill)
+    codes += [0, 0, 11]
 
     groups = top_case("top_errors", packets)
     check([result.error for result in blocks_of(groups)] == codes, "top_errors codes")
-    check(streams_of(groups) == [3, 3, 4, 3, 1, 1, 1, 2, 2], "top_errors stream codes %s" % streams_of(groups))
+    check(streams_of(groups) == [3, 3, 4, 3, 1, 1, 1, 2, 2, 2, 2, 2],
+          "top_errors stream codes %s" % streams_of(groups))
+    closed = [item for kind, item in top.scan(packets[-4:]) if kind == "block"][1:]
+    check([last_word_fill(len(item.bits)) for item in closed] == fills and fills[0] <= 32,
+          "top_errors last load words %s" % [last_word_fill(len(item.bits)) for item in closed])
 
 
 def top_caps():
