@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bzd import hexfile, lane, top, writer
-from bzd.bits import BLOCK_MAGIC_BITS, STREAM_MAGIC_BITS, bits_to_bytes, bytes_to_bits, field
+from bzd.bits import BLOCK_MAGIC, BLOCK_MAGIC_BITS, STREAM_MAGIC_BITS, bits_to_bytes, bytes_to_bits, field
 from bzd.crc import combine
 from bzd.text import text
 
@@ -704,6 +704,23 @@ def packet_end_stream(rng, fill, extra):
     raise CaseError("cannot close a load with %d bits in its last word" % fill)
 
 
+# complete streams of one good block each, the last block padded so that the streams together take a number of bytes
+# that is residue modulo 8
+def streams_of_length(rng, count, residue):
+    data = b"".join(good(small_block(rng)) for _ in range(count - 1))
+    block = small_block(rng)
+    base = len(block.bits())
+    for total in range(base, base + 256):
+        try:
+            block.pad_to(total)
+        except writer.WriterError:
+            continue
+        stream = good(block)
+        if (len(data) + len(stream)) % 8 == residue:
+            return data + stream
+    raise CaseError("cannot make streams of %d bytes modulo 8" % residue)
+
+
 def top_errors():
     rng = random.Random(202)
     packets = []
@@ -767,13 +784,29 @@ def top_errors():
         fills.append(fill)
     codes += [0, 0, 11]
 
+    # packets that end on the last bit of their first block magic leave that block's load empty (code 10, all stored
+    # CRC bits cut, stream code 2): one with the stream header and magic alone, whose end falls on byte 1 of its last
+    # ingress word, and eight after one or two complete streams, whose ends fall on bytes 0 to 7 of their last words
+    magic_end = b"BZh9" + BLOCK_MAGIC.to_bytes(6, "big")
+    packets.append(magic_end)
+    codes += [10]
+    ends = [(len(magic_end) - 1) % 8]
+    for byte in range(8):
+        count = 1 + byte % 2
+        packets.append(streams_of_length(rng, count, (byte + 1 - len(magic_end)) % 8) + magic_end)
+        codes += [0] * count + [10]
+        ends.append((len(packets[-1]) - 1) % 8)
+
     groups = top_case("top_errors", packets)
     check([result.error for result in blocks_of(groups)] == codes, "top_errors codes")
-    check(streams_of(groups) == [3, 3, 4, 3, 1, 1, 1, 2, 2, 2, 2, 2],
+    check(streams_of(groups) == [3, 3, 4, 3, 1, 1, 1, 2, 2, 2, 2, 2, 2] + [0, 2, 0, 0, 2] * 4,
           "top_errors stream codes %s" % streams_of(groups))
-    closed = [item for kind, item in top.scan(packets[-4:]) if kind == "block"][1:]
+    closed = [item for kind, item in top.scan(packets[-13:-9]) if kind == "block"][1:]
     check([last_word_fill(len(item.bits)) for item in closed] == fills and fills[0] <= 32,
           "top_errors last load words %s" % [last_word_fill(len(item.bits)) for item in closed])
+    empty = [[item for kind, item in top.scan([packet]) if kind == "block"][-1] for packet in packets[-9:]]
+    check([len(item.bits) for item in empty] == [0] * 9 and ends == [1] + list(range(8)),
+          "top_errors magic ends: loads %s, last bytes %s" % ([len(item.bits) for item in empty], ends))
 
 
 def top_caps():
