@@ -71,27 +71,59 @@ module bzd_crc_combine
     end
   end
 
-  // stream ends wait here until their blocks are folded
-  logic        queue_empty;
+  // Stream ends wait here until their blocks are folded: the oldest in a head register, up to 15 more in a queue
+  // behind it. One-block streams keep up to 16 stream ends waiting once the reorder window is full, so 16 entries
+  // keep the ingress from stopping on this queue while lanes are free and the window is open.
+  localparam int STREAM_QUEUE = WINDOW - 1;
+
+  logic        head_valid;
   logic [49:0] queue_head;
+  logic        back_empty;
+  logic [49:0] back_head;
+  logic        head_free;
+  logic        back_pop;
+  logic        bypass;
+  logic        queue_empty;
   logic [SEQ_W-1:0] end_seq;
   logic [31:0] stored_crc;
   logic [1:0]  end_code;
 
+  assign head_free = !head_valid || stream_taken;
+  assign back_pop = head_free && !back_empty;
+  assign bypass = head_free && back_empty && stream_push;
+
   bzd_fifo #(
     .WIDTH (50),
-    .DEPTH (2)
+    .DEPTH (STREAM_QUEUE)
   ) u_streams (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (stream_push),
+    .push      (stream_push && !bypass),
     .push_data (stream_data),
-    .pop       (stream_taken),
-    .empty     (queue_empty),
+    .pop       (back_pop),
+    .empty     (back_empty),
     .full      (stream_full),
-    .head      (queue_head)
+    .head      (back_head)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= !back_empty || stream_push;
+    end
+  end
+
+  // the head register has no reset, it is read only after it is written
+  always_ff @(posedge clk) begin
+    if (back_pop) begin
+      queue_head <= back_head;
+    end else if (bypass) begin
+      queue_head <= stream_data;
+    end
+  end
+
+  assign queue_empty = !head_valid;
   assign end_seq = queue_head[49:34];
   assign stored_crc = queue_head[33:2];
   assign end_code = queue_head[1:0];
