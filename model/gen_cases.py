@@ -670,14 +670,18 @@ def lane_runs():
 
 # top cases
 
+# two long streams, then 30 full text blocks each in a stream of its own: the ingress may wait only for a free lane or
+# the reorder window, whatever the length of the streams
 def top_workload():
     rng = random.Random(201)
     streams = []
     for _ in range(2):
         blocks = [minimum_block(rng) if index % 2 else text_block(rng) for index in range(21)]
         streams.append(good(*blocks))
+    rng = random.Random(214)
+    streams += [good(text_block(rng)) for _ in range(30)]
     groups = top_case("top_workload", [b"".join(streams)])
-    check(len(blocks_of(groups)) == 42 and streams_of(groups) == [0, 0], "top_workload")
+    check(len(blocks_of(groups)) == 72 and streams_of(groups) == [0] * 32, "top_workload")
 
 
 # bits in the last 64-bit load word of a load of this many bits
