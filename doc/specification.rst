@@ -766,8 +766,8 @@ after a clear, so that every lane copy of any build takes a block of each. They 
 the block length, good blocks, pointers one beyond it, streams of one block with a pointer of 4,099, and a pointer of
 2,047 followed by good blocks and a CRC mismatch. The bench reads every lane's register after each packet.
 In every run of the top bench some last data beats reach the end stage a cycle or two before their record, so the
-hold is exercised with and without egress backpressure. The workload run gives 2,532 output bytes per thousand cycles
-in A1 against 2,531 in A0, so the hold costs no measurable throughput.
+hold is exercised with and without egress backpressure. The workload run gives 2,598 output bytes per thousand cycles
+in A1 against 2,597 in A0, so the hold costs no measurable throughput.
 
 Sign-off
 ~~~~~~~~
