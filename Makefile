@@ -362,8 +362,10 @@ $(STAMPS)/top-repair: $(STAMPS)/top-flow
 # Memory sets the order at the top. A sign-off run of the top holds about 34 GB in its first minutes (the command
 # itself about 9 GB, two Yosys sessions of about 8 GB each and a timing session) and 11 to 14 GB after them; the A1
 # routing session of the top peaks at 12.9 GB. In make signoff at commit 01004a7 the A1 routing session, started
-# beside the top's sign-off run, was killed for memory. So A1 of the top is made first, the two sign-off runs of
-# the top take turns, and the views, the simulations and the XOR (each under 1 GB) run beside them.
+# beside the top's sign-off run, was killed for memory. So the top's sign-off run starts once A0 is repaired, A1 of
+# the top starts A1_TOP_DELAY seconds later, past that run's first minutes, the two sign-off runs of the top take
+# turns, and the views, the simulations and the XOR (each under 1 GB) run beside them.
+A1_TOP_DELAY = 900
 $(STAMPS)/top-views: $(STAMPS)/top-repair
 	$(call stage,top-views,$(top_views))
 
@@ -378,11 +380,11 @@ $(STAMPS)/a1-top-synth: $(STAMPS)/a1-lane
 	$(call stage,a1-top-synth,$(a1_top_synth))
 
 $(STAMPS)/a1-top: $(STAMPS)/top-repair $(STAMPS)/a1-top-synth
-	$(call stage,a1-top,$(a1_top_layout))
+	$(call stage,a1-top,sleep $(A1_TOP_DELAY) && ( $(a1_top_layout) ))
 
 # The top's sign-off looks for the lane's own run by the lane's GDS (levels, and DRC inside the lane), so it waits
 # for the lane's run of the same revision.
-$(STAMPS)/top-signoff: $(STAMPS)/top-repair $(STAMPS)/lane-signoff $(STAMPS)/a1-top
+$(STAMPS)/top-signoff: $(STAMPS)/top-repair $(STAMPS)/lane-signoff
 	$(call stage,top-signoff,$(SIGNOFF) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_TOP) signoff/bzd_top.toml)
 
 # The last stage of the longest chain, with the top's sign-off finished, takes more jobs.
