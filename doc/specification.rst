@@ -41,9 +41,9 @@ both its record and its last data beat are in. The CRC combine folds the block C
 16 entries indexed by the low four bits of the sequence number and compares the result with the stored stream CRC.
 Each stream end from the scanner (its next sequence number, stored CRC and code) waits at the combine until its
 stream's blocks are folded and its stream beat is taken, in a queue of 16 entries whose head is a register. Sixteen
-entries give one stream end to each block of the reorder window, so streams of one block or more hold the scanner at
-this queue only in cycles in which the oldest stream's beat waits at the egress. A stream with no block (an empty
-stream, or one whose header fails) takes an entry too, so 16 of them behind a slow block hold the scanner.
+entries give one stream end to each block of the reorder window, so with streams of one block or more the queue
+fills only while the window is full or the oldest stream's beat waits at the egress. A stream with no block (an
+empty stream, or one whose header fails) takes an entry too, so 16 of them behind a slow block hold the scanner.
 
 A slow block must not let later blocks overrun the combine table or the consumer's reorder buffer. The dispatcher
 therefore holds block s until the final beat of block s - 16 has been accepted at the egress. This window of 16 blocks

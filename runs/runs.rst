@@ -115,3 +115,7 @@ two V1 spacing markers.
 ``a1_lane_r8v`` A1 made again on it; ``top_r17b`` is the top's final ECO stage of commit f3c49e8 run again on the
 repair round's output, with ``trunk_taper.py`` of commit 268fe11 run again on its result, and ``a1_top_r17b`` A1
 made on it. Their setup and hold are their sign-off runs'.
+
+``make signoff`` on a clean clone of commit 83e2094, the RTL with the CRC combine's 16 stream ends, rebuilt the lane
+and its A1 with the sign-off figures of ``lane_r8v`` and ``a1_lane_r8v``, so the table has no new lane row; its top
+had not finished when this table was last written (``runs/stream_queue.rst``).
