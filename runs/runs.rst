@@ -118,4 +118,4 @@ made on it. Their setup and hold are their sign-off runs'.
 
 ``make signoff`` on a clean clone of commit 83e2094, the RTL with the CRC combine's 16 stream ends, rebuilt the lane
 and its A1 with the sign-off figures of ``lane_r8v`` and ``a1_lane_r8v``, so the table has no new lane row; its top
-had not finished when this table was last written (``runs/stream_queue.rst``).
+had passed its flow and was in the repair round when this table was last written (``runs/stream_queue.rst``).

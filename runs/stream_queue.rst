@@ -63,7 +63,9 @@ lane-signoff       40.9 min    PASS      ``SIGNOFF PASS bzd_lane``, 28 checks
 a1-lane            78.5 min    exit 0
 a1-top-synth       3.8 min     exit 0
 lane-a1-signoff    42.0 min    PASS      ``SIGNOFF PASS bzd_lane_a1``, 29 checks, ``frozen`` included
-top-flow           running     -         started 09:18, in detailed routing at 11:20
+top-flow           181.9 min   exit 0    detailed routing 103 min, 0 violations; setup +19.7 ps at the
+                                         flow's final report
+top-repair         running     -         started 12:20
 =================  ==========  ========  ===================================================================
 
 The lane's RTL and flow are those of ``lane_r8v``, and both lane runs wrote to ``runs/signoff.csv`` exactly the
@@ -79,16 +81,17 @@ layer (706,896 um of wire), and its repair there ended with both margins met::
    final |       0 |      27 |        8 |      1 |     2 |    +0.0% |   36.495 |   -70577.9 |        0.0 |      0 | g_row_end\[1\].u_lockup.q\[5\]$_DLATCH_N_/D
    final |       0 |     349 |            0 |    +0.0% |  10.005 |   0.000 | u_combine/u_streams.entries[11][35]$_DFFE_PP_/SI
 
-Its first detailed routing pass took 31 minutes and left 20,182 violations for the later passes. Synthesis gives the
+Its detailed routing took 103 minutes and ended with no violation (20,182 after the first pass, 3,626 after the
+second), and the flow's final report read a worst setup slack of +19.7 ps. Synthesis gives the
 combine 6,767 cells and 882.6 um2 (47% of it in flops), about 48% of its 1,823 um2 unit region before placement.
 
 Not run or not finished
 -----------------------
 
-The top's flow, its repair round and final ECO stage, its views, A1 of the top, both sign-off runs of the top, the
+The top's repair round and final ECO stage, its views, A1 of the top, both sign-off runs of the top, the
 scan shift and four-state netlist runs, the layer XOR and the layout checks had not finished when this record was
 written. The run resumes from its stamps on the same build (``make -j8 -o build/stamps/start signoff``); a stage that
 was stopped has no stamp and runs again from the start, and the flow's own steps inside it resume from their last
-result file. The flow judges its results by file dates, so a new checkout of commit 83e2094 must have its files
+result file. The top's flow has its stamp. The flow judges its results by file dates, so a new checkout of commit 83e2094 must have its files
 dated before the build's first results (``git ls-files | xargs touch -d '2027-01-01 06:57'``), or the top's flow
 synthesizes again from its RTL.
